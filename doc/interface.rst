@@ -8,8 +8,9 @@ the streams, the configuration packet, the order of results, the contract with
 the memory router, reset, and the outcome wherever two requests meet on one
 vertex, word or resource. The testbench is written from it.
 
-``NUM_BINS`` is the tile's only parameter. It is 16 in the delivered design
-(the planned value, confirmed by trial synthesis; see the plan's sizing section).
+``NUM_BINS`` is the tile's only parameter. It is 12 in the delivered design.
+The plan's 16 gave 65,600 cells at the first synthesis, and 12 comes nearest
+the planned 50,000 (see the plan's sizing section).
 
 Ports
 -----
