@@ -243,10 +243,11 @@ Refill and the router contract
 After the last edge beat and once every spill beat of the pass has been
 accepted, the tile gathers the bins in order 0 to ``bins_in_use - 1``. For a
 bin with S > 0 it sends one refill request with ``refill_req_bin = b`` and
-``refill_req_count = S``. It sends no request for a bin with S = 0. A request
-for bin b is sent only after every spill beat of bin b has been accepted, and
-requests go out in bin order. The request for the next bin may go out before
-the current bin has been answered.
+``refill_req_count = S`` when the gather of bin b starts. It sends no request
+for a bin with S = 0. Requests therefore go out in bin order, and only after
+every spill beat of the pass has been accepted. A router must not rely on this
+timing beyond the contract below, because a later version may request the next
+bin while the current one is being answered.
 
 The router must answer each request in request order, returning words 0 to
 count - 1 in index order, each with ``refill_bin`` and ``refill_index`` set.
@@ -319,10 +320,13 @@ Where requests meet
 Rates
 -----
 
-With every lane in range, ``spill_ready`` and ``refill_valid`` held high and
-``rank_ready`` held high, the tile accepts one edge beat a cycle (four pairs)
-indefinitely, spilling one word a cycle once the bins pass their high-water
+With every lane in range, the four lanes of each beat in different bins,
+``spill_ready``, ``refill_valid`` and ``rank_ready`` held high, the tile
+accepts one edge beat a cycle (four pairs) indefinitely, spilling one word a cycle once the bins pass their high-water
 mark. During the gather, when the four slots of each word fall in four
 different accumulator banks (local indices that differ in bits 1:0), the tile
 takes one word a cycle from the refill stream and from its own buffers. The
-apply step returns one rank a cycle, so one rank beat every four cycles.
+apply step returns one rank a cycle, so one rank beat every four cycles. When
+all four lanes of every beat go to one bin, that bin's buffer can take only
+one word a cycle, written or spilled, so the scatter falls to about two pairs
+a cycle once the bin spills.
