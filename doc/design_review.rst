@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before design work started, with only the requirements
+and the plan to hand. Concrete cases were worked through it (area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the hazards of the design itself), and only faults shown by
+a failing case were kept. Each fix below is now part of the Pinto-GAS plan. The
+last column names the testbench run (its ``+test=`` name), the model or the flow
+run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Bin 0 is full at ``edge_last``, so the flush spills index 100 and the
+       router accepts it in cycle T. The refill request for bin 0 goes out in
+       T+3, and a router that queues writes answers index 100 with the word of
+       the previous pass.
+     - high
+     - The router returns, for each index, the word of the last spill beat
+       accepted before the request. The tile requests a bin only after the
+       last spill beat of that bin has been accepted.
+     - ``flush_spill`` run, the protocol model
+   * - DR-2
+     - A reset arrives while bin 3 (40 words, 10 sent) and bin 4 (25 words)
+       are still owed. After the reset the request for bin 0 (12 words)
+       receives old bin 3 words, and all later bins are shifted.
+     - high
+     - ``rst_n`` also resets the router's channel for the tile. Refill beats
+       carry ``refill_bin`` and ``refill_index``, and the tile drops a beat that
+       is not the word it expects.
+     - ``reset_keep`` and ``reset_channel`` runs, the protocol model
+   * - DR-3
+     - The staging of bin 7 holds two valid slots and its clock is gated while
+       the bin is idle. The reset never clocks it, so the next pass completes
+       that word with two stale pairs. A four-state simulation shows the valid
+       bits at X.
+     - high
+     - Each clock gate's enable includes its local reset, and the minimum reset
+       length covers the gate's latch.
+     - ``reset_stream`` run, four-state reset simulation
+   * - DR-4
+     - With ``spill_ready`` registered before use, the spill register learns of
+       a transfer a cycle late and has to repeat the beat or idle. Spill then
+       carries a word every other cycle, and scatter falls to 2 pairs a cycle
+       once the bins reach their high-water mark. ``rank_ready`` and
+       ``refill_req_ready`` fail the same way.
+     - high
+     - Each ready input drives the load enable of its own output register in
+       the same cycle, which leaves 0.57 ns on the south edge. The beat after
+       ``edge_last`` is settled by R2-1.
+     - ``workload`` run (spill rate with ready held high), ``config`` run
+   * - DR-5
+     - A hub vertex sits in slot 0 of every word and the other slots go to
+       banks 1 to 3, which still counts as distinct banks. With an adder of L
+       cycles and a fixed order of additions the gather runs at 4/L pairs a
+       cycle. Random vertices give about 3.94 at L = 2, below the goal of 3.99.
+     - high
+     - A single-cycle dual-path add stage (G5) feeds its own operand select, and
+       the SRAM read and write stay outside the loop. A generic adder is about
+       45 levels, so trial synthesis at the slow corner decides. The fallback is
+       a two-stage adder with a stated one-cycle stall and the throughput goal
+       left open with its measured figure.
+     - ``repeats`` run, G5 slack of trial synthesis and placement in runs
+   * - DR-6
+     - Lane i always goes to bin i (i = 0 to 3), so four bins complete a word on
+       the same cycle once every four cycles. If writes win, the spill is
+       blocked one cycle in four and scatter is capped at 3 pairs a cycle. A
+       manager that cannot see the writes either loses a word on the one-hot
+       read mux or ORs two words together.
+     - medium-high
+     - The bin manager owns the port schedule of all bin SRAMs and learns of
+       each staging write three cycles ahead from bin select. It issues a spill
+       read only into a cycle where that bin's staging can hold its complete
+       word one more cycle.
+     - ``lanes`` and ``workload`` runs
+   * - DR-7
+     - Local indices 0 and 4 share word 0 of bank 0, in different halves. The
+       second update reads before the first one's write lands, and a whole-word
+       write would put the old half back. A read issued on the edge of a write
+       to the same address returns the old word.
+     - medium
+     - Each write is masked to its half. An update counts as in flight up
+       to and including its write edge, and the comparison is made at read
+       issue. The register file model returns X for a read of an address being
+       written on the same edge.
+     - ``repeats`` run, accumulator unit bench
+   * - DR-8
+     - ``bins_in_use`` = 0 gives no rank beat and the tile hangs. 17 with 16
+       bins selects a bin that does not exist. A packet in the middle of a pass
+       that lowers it leaves old words in the upper bins.
+     - medium
+     - ``bins_in_use`` is clamped to 1 to ``NUM_BINS``. The configuration is
+       held in shadow registers that become active at the next pass start, and
+       the reset values are stated.
+     - ``config`` run
+   * - DR-9
+     - A bin that receives more than 4 x 2^20 pairs in one pass (a slice with a
+       heavy hub) wraps a 20-bit spill index and overwrites its first words.
+     - medium-low
+     - The spill index is 24 bits and the request count 25 bits. The bound of
+       2^26 pairs a bin in one pass is an integration rule in the Pinto-GAS
+       interface.
+     - No test. Reaching the bound takes 16 million words of simulation.
+   * - DR-10
+     - The macros ask 50 ps of hold on each input at all corners, 60 ps with
+       the uncertainty, and an LVT scan flop gives about 43 ps at FF after
+       derate. Three buffers on each of about 4,800 macro inputs (16 bins, as
+       planned then) come to about 1,050 um2, 15% of the standard-cell area against the 10% cap.
+     - high
+     - The SRAM clock pins are hung on the register tree about 25 to 30 ps
+       ahead of the flop mean, inside the 80 ps skew limit. The plan carries a
+       hold-buffer budget.
+     - hold-buffer share and macro arrival reports after the tree and after
+       routing
+   * - DR-11
+     - With ``scan_en`` held at 1 the timer passes no edge through the clock
+       gates, so most registers are untimed in the flow's shift analysis.
+       Sign-off times them and finds chain hops at FF whose capture clock is
+       more than about 10 ps late.
+     - medium
+     - The flow times one SDC with ``scan_en`` left free, so both functional and
+       shift paths get hold repair. Sign-off uses the two mode SDCs.
+     - shift-mode hold at FF in the first full sign-off run
+   * - DR-12
+     - The ceiling of 100,000 cells lets a netlist of 150,000 cells pass the
+       size check.
+     - low
+     - No change. The ceiling is set at twice the estimate on purpose, because
+       synthesis settings alone move the count by half.
+     - trial synthesis at 12, 16 and 20 bins (Sizing of NUM_BINS, in the
+       runs), which set ``NUM_BINS`` to 12
+
+The review also checked and found sound: arrival order is kept from the port
+to the accumulators, the bank, word and half mapping covers all 1,024 vertices
+of a bin, the stop mark leaves no deadlock with ``spill_ready`` held low, the
+clearing done by apply leaves +0 in each word, the port table matches one entry
+of the limits in each mode, and the outline and pin densities fit.
+
+Second review
+-------------
+
+A second review raised two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 40 18
+
+   * - Finding
+     - Case
+     - Decision
+     - Covered by
+   * - R2-1
+     - The plan both forbade and allowed accepting a beat after ``edge_last``.
+       One rule kept ``edge_ready`` low from the accepted ``edge_last`` until
+       the final rank beat. Another let the next beat into the ingress skid
+       buffer to wait there.
+     - The first rule stands. An accepted ``edge_last`` is in the next-state
+       logic of the ``edge_ready`` register, so ``edge_ready`` is low in the
+       next cycle. The following beat waits at the port until the final rank
+       beat has been accepted.
+     - ``config`` run, and the ``edge_ready`` check in all runs
+   * - R2-2
+     - The hold budget left out about 550 input ports. Their minimum input delay
+       is 0 ns, and they are captured after the clock insertion delay (about
+       180 ps at FF). By the plan's own figures that could take the whole 10%
+       hold-buffer cap.
+     - The case does not hold as stated. The specification counts port
+       budgets from the mean clock arrival at the registers, so after the tree
+       the input delay is referenced to that arrival and the insertion delay
+       appears on both sides of the hold check. What is left per port is the
+       hold uncertainty and the capture flop's hold time, plus any lateness of
+       that flop against the mean, less the input buffer and wire. Port hold
+       still enters the hold-buffer budget, port capture registers are kept
+       near or ahead of the mean arrival, and delay cells take the rest. The
+       arithmetic is in the Pinto-GAS plan (section Hold budget).
+     - hold-buffer share report after the tree and after routing, and hold
+       at the fast corner in sign-off

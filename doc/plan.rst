@@ -1,0 +1,1160 @@
+Pinto-GAS plan
+==============
+
+Pinto-GAS is one PageRank tile of the graph analytics accelerator. On each pass
+it takes the contributions that the edge fetch unit sends for the tile's slice
+of vertices and sorts them into bins by destination (propagation blocking). The
+newest words of each bin stay on chip and the older ones are spilled to the
+memory router. After the last beat the tile gathers one bin at a time into four
+accumulator banks and returns a new rank for each vertex of the slice. The
+tile is one flat block in ASAP7 at 800 MHz (1.25 ns). With ``NUM_BINS`` = 12,
+its only parameter, it has about 58,000 cells and 16 SRAM macros (12 bin
+buffers and 4 accumulator banks). The top module, the level and the sign-off
+configuration are all called ``pinto_gas``.
+
+The ports, the packets, the arithmetic and the outcome wherever two requests meet
+are in the Pinto-GAS interface, which we don't repeat here. This document is the
+rest of the specification.
+
+.. code-block:: text
+
+   edge   --> edge_ingress --> bin_select --> scatter_bus --> bin_stage[b]
+                                                                   |
+                                                             bin_buffer[b]
+                                                                   |
+   spill  <-- spill_port <----------------------------------- bin_read_mux
+                                                                   |
+   refill --> refill_port ------------------------------> centre register
+                                                                   | gw_* words
+   rank   <-- apply_unit <-- accumulator[0..3] <-- gather_unit <---+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Module
+     - Instances
+     - Job
+   * - ``edge_ingress``
+     - 1
+     - Head and skid registers behind the registered ``edge_ready``, decoding of
+       configuration packets, shadow and active configuration
+   * - ``bin_select``
+     - 1
+     - Offset, range check, bin and local index of each lane, the staging slot
+       of each pair, and the pair count of each bin for the bin manager
+   * - ``scatter_bus``
+     - 1
+     - Registered broadcast of the four lanes, one register per column of four
+       bins
+   * - ``bin_stage``
+     - ``NUM_BINS``
+     - Two staging words of four slots for one bin, behind nine clock gates
+   * - ``bin_buffer``
+     - ``NUM_BINS``
+     - One ``sram_64x256`` used as a circular FIFO, with its head and tail
+   * - ``bin_manager``
+     - 1
+     - Port schedule of all bin SRAMs, fills, spill arbitration and indices,
+       the stop flag, the flush and the gather sequence
+   * - ``bin_read_mux``
+     - 1
+     - One-hot AND-OR of the bin read data along the central channel into the
+       centre register
+   * - ``spill_port``
+     - 1
+     - Spill FIFO and the ``spill_*`` output register
+   * - ``refill_port``
+     - 1
+     - Refill requests, tag check and the refill buffer
+   * - ``gather_unit``
+     - 1
+     - Word buffer of 8 entries that backs the gather credits, and the routing
+       of pairs to banks in slot order
+   * - ``accumulator``
+     - 4
+     - One bank: a ``sram_128x64_1r1w`` with the read, add and write pipeline and
+       its forwarding
+   * - ``apply_unit``
+     - 1
+     - Rank of each vertex, clearing of the banks, rank beats and the
+       ``rank_*`` output register
+   * - ``fp32_add``, ``fp32_mul``
+     - 5, 1
+     - Single-cycle dual-path adder (one in each bank and one in apply) and a
+       three-stage multiplier
+   * - ``tile_control``
+     - 1
+     - Reset tree and pass sequence
+   * - ``clock_gate``, ``sram_64x256``, ``sram_128x64_1r1w``
+     -
+     - Wrappers of the kit's clock gate and of the two macros
+
+Sizing
+------
+
+The plan let ``NUM_BINS`` take any multiple of 4 from 12 to 20, to be set after
+the first synthesis so that the tile comes nearest to 50,000 cells. The full RTL
+was synthesized flat at the slow corner with its registers kept, at the three
+values (Sizing of NUM_BINS, in the runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``NUM_BINS``
+     - Cells
+     - Registers
+     - Area with macros (um2)
+   * - 12
+     - 57,983
+     - 12,970
+     - 28,006
+   * - 16
+     - 65,573
+     - 14,823
+     - 35,304
+   * - 20
+     - 73,465
+     - 16,676
+     - 42,613
+
+Each column of four bins costs about 7,700 cells and 1,850 registers, mostly the
+two staging words of each bin and the column's share of the scatter bus. The
+rest, about 35,000 cells, is the ingress, the gather word buffer, the four
+accumulate pipelines and the apply unit. No allowed value gets down to 50,000,
+and 12 comes nearest. The tile is therefore built with 12 bins in three
+columns, and the figures below are for 12 bins.
+
+A pass
+------
+
+A pass is described at the ports in the Pinto-GAS interface (section A pass).
+Inside the tile it has three phases. During the scatter, beats flow from the
+ingress to the staging groups at one beat a cycle, and complete words go to the
+bin SRAMs. Once a bin holds more than 32 words, its oldest words are spilled. The
+flush starts when the beat with ``edge_last`` leaves bin select: the partial
+staging words are written, the bins are spilled down to 32 words, and the tile
+waits until the last spill beat has been accepted. Then, for each bin in order,
+the gather sends the bin's spilled words (from the router) and then its resident
+words to the banks, and the apply step turns the bin's 1,024 sums into ranks and
+clears the banks. The next bin's gather waits for that.
+
+As an example, take ``bins_in_use`` = 12 and 49,152 pairs spread evenly. The
+scatter takes 12,288 cycles. Each bin holds 4,096 pairs, or 1,024 words, of
+which 992 are spilled. Each bin then takes about 1,030 cycles to gather and
+1,030 to apply, so the pass lasts about 12,288 + 12 x 2,060 = 37,000 cycles,
+or 46 us. Apply, at one vertex a cycle, sets the pace for sparse slices.
+
+Data formats
+------------
+
+Beats, configuration packets, bin words and rank beats have the layouts given in
+the Pinto-GAS interface (sections Ports, Configuration packet, and Bin words and
+spilling). Inside the tile a pair travels in a shorter form:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Form
+     - Bits
+     - Fields
+   * - Lane after bin select
+     - 50
+     - value 32, local index 10, bin 5, staging slot 3 (0 to 7 over the bin's
+       two staging words)
+   * - Staging slot
+     - 42
+     - value 32, local index 10, with a valid bit beside it
+   * - Internal bin word
+     - 172
+     - four slots of 43 bits (value, local index, valid), slot 0 lowest
+
+The bin SRAM stores the 256-bit slot format of the interface, with the unused
+bits written as zero. A spilled word is then the stored word, and a refilled
+word needs no conversion. The 172-bit form is used on the read mux, in the spill and
+refill buffers and on the way to the banks.
+
+Vertex v of a bin (its local index) lives in bank v[1:0], word v[9:3] and half
+v[2], half 0 being bits 31:0. For example, local index 13 (binary 0000001101)
+is in bank 1, word 1, bits 63:32. Four consecutive vertices fall in four banks,
+and word k of all four banks holds vertices 8k to 8k+7.
+
+Arithmetic and order of additions
+---------------------------------
+
+The arithmetic is IEEE binary32 with the rules in the Pinto-GAS interface
+(section Arithmetic). The sum of a vertex is the left fold of its contributions
+in arrival order, from +0, and the stages keep that order for each vertex:
+
+* Bin select numbers the pairs of each bin in lane order, and the staging group
+  fills slots in that order. Word k of a bin holds its pairs 4k to 4k+3.
+* A bin buffer is a FIFO. Spill takes the oldest words with rising indices, and
+  the router returns them in index order.
+* The gather sends the refilled words of a bin first and then its resident
+  words from head to tail, which is arrival order.
+* Within a word, pairs that meet in one bank go one a cycle in slot order.
+* In a bank, an update whose word is still in flight takes the newest in-flight
+  value. Back-to-back updates of one vertex are added in order without a
+  stall.
+
+The ranks therefore don't depend on stalls, spill timing or router latency, and
+the reference model computes them with no knowledge of bins. The rank is a
+multiply, rounded, then an add, rounded, in separate units.
+
+Pipelines
+---------
+
+Scatter
+~~~~~~~
+
+An accepted beat reaches its staging registers in exactly 4 cycles when the
+ingress holds no older beat and no stop is raised. The complete word is written
+to the bin SRAM in the cycle after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 30 40
+
+   * - Cycle
+     - Unit
+     - Register
+     - Work before it
+   * - 1
+     - ``edge_ingress``
+     - head register (accept register)
+     - the handshake on ``edge_valid`` and ``edge_ready``
+   * - 2
+     - ``bin_select``
+     - lane registers, pair counts
+     - offset, range check, bin, local index, slot, count per bin
+   * - 3
+     - ``scatter_bus``
+     - column registers, lane hits per bin
+     - one-hot slot, bin compare
+   * - 4
+     - ``bin_stage``
+     - staging slots
+     - slot load from the four lanes
+   * - 5
+     - ``bin_buffer``
+     - SRAM write
+     - oldest staging word, unused slots zero
+
+A staging group can take all four lanes in one cycle into any of its eight slots,
+so a beat is never split. The slot of each pair is counted on from the bin's
+previous pair in bin select, which is why the staging groups need no counters of
+their own. After the last beat, each bin's next slot moves on to a word boundary,
+because the flush writes the partial word out.
+
+Bin buffer port schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bin SRAM has one port, and the bin manager owns its schedule. Bin select
+registers the number of pairs each bin receives three cycles before the SRAM
+write of the word they complete, so the manager keeps an exact copy of the
+occupancy of each staging group and of each fill. Each cycle it chooses for each bin
+one of three actions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Action
+     - When
+   * - Write
+     - the staging group holds a complete word (or any pair during the flush),
+       and no read was granted
+   * - Read
+     - a spill was granted, or the gather issues a resident word of this bin
+   * - Nothing
+     - otherwise
+
+A spill read is granted only into a cycle where the staging group can hold its
+complete word one more cycle, that is, where the staged pairs plus the pairs
+arriving stay within the group's eight slots. The read then takes the port ahead
+of the write. Without this rule, four bins that complete words on the same cycle
+would block the spill one cycle in four and cap the scatter at 3 pairs a cycle.
+
+Spill and stop
+~~~~~~~~~~~~~~
+
+A bin is spilled while its fill is above the high-water mark of 32 words. The
+tile thus keeps the newest min(W, 32) words of a bin of W words and spills the
+oldest max(0, W - 32). One word a cycle is spilled, in round robin over the bins
+above the mark, and each spill read needs a credit of the spill FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Register
+     - Work
+   * - S1
+     - ``bin_read`` of the bin manager
+     - grant, spill index of the word (the bin's count before this read)
+   * - S2
+     - SRAM read
+     - the bin's oldest word
+   * - S3
+     - centre register, ``spill_push``
+     - AND-OR to the centre
+   * - S4
+     - spill FIFO entry
+     -
+   * - S5
+     - ``spill_*`` port register
+     - loaded while ``spill_ready`` is high or the register is empty
+
+A credit comes back in the cycle after S5 loads the word, 5 cycles after its
+grant, and the FIFO has 5 entries, so the spill runs at one word a cycle while
+``spill_ready`` stays high. The index counter of each bin is 25 bits, cleared at
+the end of the pass and on reset.
+
+The ingress stops passing beats on from its head register while any bin's fill
+is above the stop mark of 59 words. The stop flag is registered twice (once per
+bin, then as their OR) before it reaches the ingress, so two more beats can
+leave the ingress after a fill passes the mark. At worst all their 8 pairs go to
+one bin, and its staging group can hold 8 pairs that are not in the fill yet.
+These 16 pairs make at most 4 words, so a bin that trips the mark at 60 words
+ends with at most 64, its capacity. The head and skid registers then fill and
+``edge_ready`` falls. If ``spill_ready`` stays low, the tile waits with no bin
+above 64 words and resumes when the router takes beats again.
+
+Gather and refill
+~~~~~~~~~~~~~~~~~
+
+The gather starts when the flush has drained: staging empty, no bin above 32
+words, and all spill beats accepted. It takes the bins in order, and when the
+gather of a bin that spilled starts, the refill port requests that bin's words
+(count = the bin's spill index). A refill beat is registered at the pins, checked
+against the bin and index owed next, and stored in a 4-entry refill buffer if it
+matches. Any other beat is dropped. ``refill_ready`` is high whenever a beat
+accepted now will find room two edges later.
+
+For bin b the bin manager sends the refilled words and then the resident words,
+head to tail, one a cycle over the ``gw_*`` words. An empty bin sends one word
+with no valid slot. The last word carries ``gw_last``, and the last bin
+``gw_final``. The sender holds 8 credits, one for each entry of the gather
+unit's word buffer. A credit comes back at most 6 cycles after the word that used
+it was issued, so the credits don't throttle a steady stream. The next bin starts
+when the apply step reports ``bin_done``.
+
+Accumulate
+~~~~~~~~~~
+
+The accumulate pipeline runs from the bin SRAM read to the bank write in 6
+cycles, against the bound of 7 that the architecture sets. Its stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 30 40
+
+   * - Stage
+     - Unit
+     - Register at its end
+     - Work
+   * - G1
+     - ``bin_buffer``, ``bin_read_mux``
+     - centre register, which drives ``gw_data``
+     - SRAM read, one-hot AND-OR to the centre. A refilled word enters the same
+       register through the last OR.
+   * - G2
+     - ``gather_unit``
+     - bank registers
+     - routing, each bank takes its lowest pending slot
+   * - G3
+     - ``accumulator``
+     - read stage
+     - bank read issue, compare with the updates in flight
+   * - G4
+     - ``accumulator``
+     - operand register
+     - read data, or the newest in-flight word
+   * - G5
+     - ``accumulator``
+     - result register
+     - single-cycle add, whose result feeds back to its operand select
+   * - G6
+     - ``accumulator``
+     - (register file)
+     - write masked to the update's half
+
+A word is routed in the cycle after it arrives when the gather unit's buffer is
+empty. The buffer only fills when pairs of one word meet in one bank, which
+takes one extra cycle for each extra pair in that bank.
+
+The forwarding compares whole words. An update counts as in flight up to and
+including the edge of its write, and the comparison is made at read issue (G3),
+so a read on the edge of a write to the same word is not used. The register
+file returns X in that case in our models. Each write is masked to its half with
+``wmask``, and updates to the two halves of one word don't overwrite each
+other. A vertex repeated in back-to-back words does not wait, which the throughput
+needs because the order of additions is fixed. Trial synthesis at the slow
+corner closed the G5 loop at 1.25 ns with a few picoseconds to spare, and the
+trial placement with about 25 ps. It is the path to watch after the tree and
+routing. If the loop cannot be closed there, the fallback is a two-stage adder
+with a stated stall of one cycle for a vertex repeated at distance one, and the
+throughput goal then stays open with its measured figure.
+
+Apply
+~~~~~
+
+Apply handles one vertex a cycle in vertex order. It reads word k of all four
+banks at once, clears it on the next cycle, and sends its eight sums through the
+multiplier and adder. A word is read once in 8 cycles, and a bin takes 128 x 8 =
+1,024 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Cycle
+     - Register
+     - Work
+   * - A1
+     - ``apply_read``, ``apply_read_word``
+     - word issue, once the beat buffer has room for both of its beats
+   * - A2
+     - bank read stage
+     - register file read
+   * - A3
+     - bank operand register
+     - read data, and the zero write of the word on the same edge
+   * - A4
+     - ``sum``
+     - vertex select, bank v[1:0] and half v[2]
+   * - A5 to A7
+     - ``fp32_mul`` stages
+     - damping x sum
+   * - A8
+     - ``rank``
+     - teleport + product
+   * - A9
+     - beat buffer (4 entries)
+     - four ranks packed, lowest vertex in bits 31:0
+   * - A10
+     - ``rank_*`` port register
+     - loaded while ``rank_ready`` is high or the register is empty
+
+Because a word is read only when there is room for both of its beats,
+``rank_ready`` does not stall the arithmetic. ``rank_last`` is set on the last beat
+of the final bin, and ``pass_done`` follows its acceptance.
+
+After reset, apply writes zero to all 128 words of each bank (128 cycles) and
+then raises ``acc_ready``. No gather word is sent before that.
+
+Configuration
+-------------
+
+The rules are in the Pinto-GAS interface (section Configuration packet). The
+ingress keeps a shadow and an active copy of ``base``, ``damping``,
+``teleport`` and ``bins_in_use``, and clamps ``bins_in_use`` to 1 to
+``NUM_BINS`` as it loads it. A packet always loads the shadow. Between passes it
+also loads the active copy, so the last of several packets wins. The pass opens
+when its first data beat, or a packet with ``edge_last``, leaves the head
+register, and from then on the active copy is frozen. At the end of the pass the
+active copy takes the shadow. ``damping`` and ``teleport`` go to the apply unit
+and stay stable until the pass ends.
+
+``edge_ready`` is a register whose next state includes an accepted
+``edge_last``, so it is low in the cycle after that beat and stays low until the
+end of the pass. It rises 2 cycles after the final rank beat is accepted. A beat
+offered after ``edge_last`` waits at the port (design review, R2-1).
+
+Reset
+-----
+
+``rst_n`` is synchronous and there is one clock, which gives the tile one reset
+domain. ``tile_control`` registers ``rst_n`` at its pin, passes it through a
+trunk register for the west, centre or east of the strip, and then through one
+local register for each group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Local reset
+     - Drives
+   * - ``rst_ingress``
+     - ``edge_ingress`` and ``bin_select``
+   * - ``rst_column[c]``
+     - the scatter column register, staging groups and bin buffers of column c
+   * - ``rst_manager``
+     - ``bin_manager``
+   * - ``rst_spill``, ``rst_refill``
+     - ``spill_port``, ``refill_port``
+   * - ``rst_gather``, ``rst_apply``
+     - ``gather_unit`` with the banks, ``apply_unit``
+   * - ``rst_control``
+     - the pass sequence in ``tile_control``
+
+Each local reset is three registers deep. Counting the edge that first samples
+``rst_n`` low as the first, the local resets are high after the third edge and
+the registers they clear change on the fourth. That is also when the handshake
+outputs fall (Pinto-GAS interface, section Reset). Each clock gate has its local
+reset in the enable, and the gate's latch is open while ``clk`` is low, so it
+passes the fourth edge as well and a gated register is cleared on the same edge
+as the others. The control registers have a synchronous reset, and pipeline
+registers without one are qualified by a valid bit that has one. No pipeline
+needs to be flushed, and a reset of one cycle would clear the tile. After
+``rst_n`` is sampled high again, the local resets fall on the second edge after
+that one, and ``edge_ready`` and ``refill_ready`` rise on the third, within the
+8 cycles that the interface allows.
+
+The interface asks for 16 cycles. That covers the 4 edges above with room for a
+deeper reset tree if the layout needs more stages along the strip, and gives the
+router's channel for the tile, which ``rst_n`` also resets, a fixed window to
+discard the answers it still owes. The SRAM contents are not reset. Fills,
+heads, tails, spill indices, credits and the configuration are, and the banks
+are cleared by apply before the first gather.
+
+Clock gates
+-----------
+
+The gates are ``clock_gate`` wrappers of the kit's ICG. Their test enable is
+``scan_en``, which opens them all during shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 30 35
+
+   * - Group
+     - Gates
+     - Registers
+     - Enable
+   * - Staging slot
+     - 8 a bin, 96
+     - the 42 data bits of one slot
+     - reset, or a lane loading that slot
+   * - Staging control
+     - 1 a bin, 12
+     - the slots' valid bits and the write pointer
+     - reset, a lane hit or a write
+   * - Accumulate pipeline of a bank
+     - 4
+     - G3 to G6 and the forwarding history
+     - reset, an update, an apply read or any stage busy
+   * - Apply unit
+     - 1
+     - the whole unit, the multiplier included
+     - reset, the post-reset clear, or any step busy
+
+A gate on each staging slot replaces the load enable of its 42 data bits, each
+of which would otherwise need a multiplexer that feeds the bit back. The staging groups are
+idle for most of a pass in a sparse slice and for all of the gather and apply,
+which is where most of the saving lies.
+
+Scan and modes
+--------------
+
+All flops are scan flops (the ``SDFH`` cells of the kit) on 16 chains,
+12,970 flops in all, and a chain holds 810 or 811. The chains are stitched by
+location after the first global placement: the flops are cut into 16 bands from
+north to south, and each chain runs east along the upper half of its band and
+back west along the lower half, which brings both ends to the west edge. The SRAMs
+have no scan pins and are on no chain. ``SDFH`` has only an inverted output, so
+each hop inverts, and a pattern comes out inverted when the chain length is odd.
+``scan_en`` has a buffer tree. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unread, which the sign-off configuration lists as inserted at
+layout.
+
+There are two sign-off modes and one more SDC for the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 25 13 20 30
+
+   * - Mode
+     - SDC
+     - Period
+     - ``scan_en``
+     - Used by
+   * - func
+     - ``constraints/func.sdc``
+     - 1.25 ns
+     - 0, by case analysis
+     - sign-off
+   * - shift
+     - ``constraints/shift.sdc``
+     - 10 ns
+     - 1, by case analysis
+     - sign-off
+   * - flow
+     - ``constraints/flow.sdc``
+     - 1.25 ns
+     - free
+     - placement, tree and routing
+
+With ``scan_en`` held at 1, the timer passes no edge through a clock gate, so a
+flow that timed the shift mode alone would leave the gated registers without
+hold repair (design review, DR-11). The flow therefore times one SDC with
+``scan_en`` free, which covers both the functional and the shift paths. All
+three share the port environment of the limits: drivers, loads, 5% derates on
+cells and nets, 10% on the macros' typical-only views, and the port budgets.
+Budgets count from the mean clock arrival at the registers, and the SDC is read
+again once the tree is built so that they follow it.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline comes from the areas at 52% utilization (standard cells and macros
+over the core) and an aspect ratio of 5:1. The core height is rounded to a row
+count of 4 modulo 8, because the macros' M4 pins are on tracks only when the
+south core edge lies half a track past a 0.048 um step and the north edge on
+one. The plan's estimate of the standard cells gives the first column below.
+The floorplan script takes the synthesized netlist's area instead, which gives
+the second column for the trial netlist. The outline is frozen with the netlist
+at RTL freeze, and its figures then replace both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Plan estimate
+     - Trial netlist
+   * - Bin buffers, 12 x 33.25 x 46.8 um
+     - 18,673 um2
+     - 18,673 um2
+   * - Accumulator banks, 4 x 8.36 x 33.6 um
+     - 1,124 um2
+     - 1,124 um2
+   * - Standard cells
+     - 7,000 um2 (50,000 at about 0.14 um2)
+     - 8,697 um2 (57,983 cells)
+   * - Core area, the sum over 0.52
+     - 51,530 um2
+     - 54,800 um2
+   * - Core height, sqrt(area / 5) rounded to rows of 0.27 um
+     - 102.6 um (380 rows)
+     - 104.76 um (388 rows)
+   * - Core width, area over height
+     - 502.3 um
+     - 523.10 um
+   * - Die, with a margin of 1.08 um on each side
+     - 504.5 x 104.8 um
+     - 525.26 x 106.92 um
+
+The rest of this section uses the trial outline, which is the one the layout has
+now.
+
+Macros
+~~~~~~
+
+The bin buffers stand in two rows, the north row flush with the north core edge
+and the south row flush with the south core edge, where the rows beside them
+keep their taps. A column is two face-to-face pairs, one in each row, whose pin edges
+share a vertical pin channel of 30.24 um. The column's four staging groups sit in
+that channel. A column is thus 2 x 33.25 + 30.24 = 96.77 um wide. Of the
+``NUM_BINS / 4`` = 3 columns, one stands at the west core edge and two at the
+east edge, and the centre section between them keeps 523.10 - 3 x 96.77 =
+232.8 um. The clock pin at the midpoint of the north edge (x = 262.6 um) then
+lies 213 um from the pin channel of the west column and 213 um from that of the
+outer east column, and the clock trunk is as long on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Row
+     - West macro of a pair
+     - East macro of a pair
+     - Read pins
+   * - North
+     - MY (pins on its east edge)
+     - R0 (pins on its west edge)
+     - at the south end, next to the central channel
+   * - South
+     - R180 (pins on its east edge)
+     - MX (pins on its west edge)
+     - at the north end, next to the central channel
+
+The bin buffers keep to this orientation family because their supply pins are
+horizontal M4 stripes that the vertical M5 straps must cross. Their signal pins
+are all on one vertical edge in M4, with the read data in the 12.3 um at one end
+and the write data in the middle. The pin channel holds the 1,380 flops of four
+staging groups (about 500 um2, and 1,200 um2 with their load logic) at about 40%
+density, which leaves room for the hold cells at the macro inputs and for the
+2,080 macro pins that enter it.
+
+The rows leave a channel of only 104.76 - 2 x 46.8 = 11.2 um between them (232
+M4 and 174 M6 tracks). The scatter lanes (about 200 wires) and the read mux (172
+wires on each side) therefore also run on M6 over the macros, which block only
+M1 to M4.
+
+The four accumulator banks stand in one row in the middle of the centre section,
+as two face-to-face pairs (MY and R0), 19.98 um apart, 93.4 um wide in all and
+centred on the core's height. The gather unit and apply unit sit around them,
+the ingress and bin select next to the north pins, and the spill and refill
+ports next to the south pins. The macros have a keep-out of 2.16 um for the rows.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 15 35
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - North
+     - ``clk``, ``rst_n``, ``edge_*``, ``rank_*``
+     - 397
+     - over the centre section less 5 um at each end (222.8 um) on M5 and M7,
+       1.12 um apart on each layer, ``clk`` at the midpoint of the edge
+   * - South
+     - ``spill_*``, ``refill_req_*``, ``refill_*``
+     - 606
+     - over the same 222.8 um on M5 and M7, 0.74 um apart on each layer
+   * - West
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - in the 6.8 um between the two rows' keep-outs, on M4 and M6, 0.40 um
+       apart on each layer
+
+Timing budgets
+--------------
+
+Ports
+~~~~~
+
+North inputs arrive 500 ps after the clock and south inputs 650 ps, and outputs
+have the same budgets, so the inputs other than the ready inputs are registered
+next to their pins and the outputs come straight from registers. Each ready input
+must load its own output register in the same cycle, or a stream would carry a
+beat only every other cycle (design review, DR-4). ``edge_valid`` and
+``edge_last`` also feed the next state of ``edge_ready``. Those paths have the
+period less the input delay and the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Input
+     - Budget
+     - Loads
+   * - ``spill_ready``
+     - 1.25 - 0.65 - 0.03 = 0.57 ns
+     - about 210 enables of the spill register and the FIFO's read side
+   * - ``refill_req_ready``
+     - 0.57 ns
+     - the ``refill_req_valid`` register
+   * - ``rank_ready``
+     - 1.25 - 0.50 - 0.03 = 0.72 ns
+     - about 135 enables of the rank register and the beat buffer
+   * - ``edge_valid``, ``edge_last``
+     - 0.72 ns
+     - 524 enables of the ingress registers, and ``edge_ready``
+
+A fan-out of 500 takes four levels of buffers at about 35 ps, and the enables
+themselves fit easily. In the trial placement ``spill_ready`` was the tightest,
+using about 0.45 ns of its 0.57 ns through the FIFO's count.
+
+Gather read
+~~~~~~~~~~~
+
+G1 has one cycle from the SRAM clock to the centre register. The read pins of
+the outer east column are up to about 260 um from the centre register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item at SS
+     - ps
+   * - Period
+     - 1,250
+   * - Setup uncertainty
+     - -30
+   * - SRAM clock to output, 218 typical with the 10% derate
+     - -240
+   * - SRAM clock ahead of the flops (see Clock tree)
+     - +25
+   * - Setup of the centre register
+     - -30
+   * - Left for the AND-OR and 260 um of wire
+     - 975
+
+That is about 3.7 ps/um with the gates included. The trial placement used about
+700 ps of it. A refilled word joins at the last OR, next to the register, which
+costs about 15 ps.
+
+Scatter
+~~~~~~~
+
+Cycle 2 holds the deepest logic of the scatter (a 32-bit subtract, the range
+check and the slot of each pair, about 28 levels) and sits next to the north
+pins, beside the ingress. It is the tightest path of the scatter, with tens of
+picoseconds to spare in the trial placement. From bin select to the staging of
+the outer east column is about 260 um along the strip and up to 55 um across it.
+The column register splits that into two hops of about 160 um, each with only a
+few levels of decode, and both had over 200 ps to spare. Each lane bit of bin
+select fans out to three column registers, and each column register to four
+staging groups.
+
+Clock tree
+----------
+
+The root buffer stands under the ``clk`` pin at the north midpoint. One drop
+takes the clock down to the central channel, and a trunk of BUFx12 buffers runs
+east and west along it in segments of at most 80 um, to a node at each column's
+pin channel and one at the centre (four nodes for 12 bins). Each node drives
+three taps: one for the registers, one for the clock gates and one for the
+registers that capture input ports. The leaves are built under each tap and
+behind each clock gate. Each group of registers under a tap or a gate is then
+balanced against the latest group by buffers in front of its tap or gate, so
+that gated and free registers arrive together. Port capture registers are
+balanced 20 ps ahead of the rest (see Hold budget).
+
+Insertion
+~~~~~~~~~
+
+All groups are padded up to the latest one, which is a group behind a clock gate
+at an outer column. That group sets the insertion delay of the whole tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part, at SS
+     - ps
+   * - Root buffer and the 51 um drop to the channel
+     - 35
+   * - Centre node, driving both trunks and the centre taps
+     - 40
+   * - Trunk to the outer node, 213 um in three segments
+     - 115
+   * - Tap buffer
+     - 30
+   * - Leaf buffer
+     - 35
+   * - Clock gate
+     - 40
+   * - Leaf buffer behind the gate
+     - 45
+   * - Total
+     - 340
+
+That leaves 10 ps under the 350 ps limit, so the tree has no level to spare. If
+the built tree is over, the trunk moves up to M7, whose resistance is two thirds
+of M5's, and the clock gates go straight onto their tap. The same tree is about
+190 ps at FF, where a BUFx12 takes under 60% of its delay at SS.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins are taken off the clock net before the tree is built, to
+keep the tree builder from giving them a separate tree. After the register tree is
+balanced, each macro gets a buffer from its column's node and is padded
+until its clock pin is about 27 ps ahead of the mean register arrival at FF. The
+macros ask 50 ps of hold on each input at all corners, which the early clock
+pays for (design review, DR-10):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Flop to SRAM input, at FF
+     - ps
+   * - Required: macro hold 50, hold uncertainty 10
+     - 60
+   * - Clock to output of an LVT scan flop, 45 with the 5% early derate
+     - 43
+   * - Wire to the macro pin
+     - 5
+   * - OCV on the clock paths that the two do not share
+     - -8
+   * - SRAM clock ahead of the flops
+     - 27
+   * - Slack, 43 + 5 - 8 + 27 - 60
+     - 7
+
+From SRAM to flop, the read data leaves 218 x 0.9 = 196 ps after a clock that is
+27 ps early. Hold there keeps about 135 ps against the latest flop. The
+gather read gains the same 25 to 30 ps.
+
+Skew
+~~~~
+
+Skew is at most 80 ps across all flops and SRAM clock pins, with each macro's
+internal clock latency from its Liberty view (zero in these views). The lead of
+an SRAM pin grows at SS, where the tree is slower, and its padding also goes
+on until no SRAM pin is more than 60 ps ahead of the latest register at SS. The
+remaining 20 ps are kept for what routing changes. The arrival of each macro is
+reported against the minimum, mean and maximum of the flop arrivals at each
+corner.
+
+Hold budget
+-----------
+
+Hold buffers and delay cells must stay under 10% of the standard-cell area,
+which is 700 um2 with the plan's estimate and 870 um2 with the trial netlist.
+Delay cells (HB1xp67 to HB4xp67) are allowed in hold repair for this, since they
+give the most delay for their area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Source
+     - Estimate
+     - um2
+   * - Flop to SRAM inputs, 3,744
+     - met by the early SRAM clock, one HB1xp67 (0.058 um2) for the tenth of
+       the inputs driven from another tap
+     - 20
+   * - Input ports, 553 (R2-2)
+     - one delay cell a port at most, see below
+     - 40
+   * - Scan hops, 12,970
+     - one HB1xp67 on a quarter of them, where a hop crosses leaves or enters
+       a gated branch
+     - 190
+   * - Functional paths across taps
+     - kept in reserve
+     - 100
+   * - Total
+     -
+     - 350
+
+The ports were left out of the first budget (design review, R2-2). The
+functional inputs have a minimum delay of 0 ns. If it were counted from the clock
+pin, a capture register at the FF insertion of about 190 ps would need
+190 + 10 (uncertainty) - 5 (hold time) - 15 (input buffer and wire) = 180 ps of
+delay, 6 HB4xp67 (30 ps and 0.10 um2 each at FF) or 0.61 um2 a port, and 550
+ports would take 340 um2, half the cap. With BUFx2 cells (13 ps, 0.073 um2) it
+would be 14 a port and 560 um2, four fifths of the cap. Sign-off counts
+port budgets from the mean register arrival instead, and holds port registers
+to within 62.5 ps of it. The port capture registers are balanced 20 ps ahead of
+the mean, which more than pays for the uncertainty and the hold time less the
+input path, and delay cells take whatever is left. The insertion delay at FF is
+kept low as well, because the edge fetch unit and the router see the tile from
+its clock pin. The share is measured by the hold-buffer share script after the
+tree and after routing, and the figures are recorded in runs.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along each row, vertical straps on M5 over the
+rows and the macros, horizontal straps on M6, and a coarse mesh of M8 and M9
+whose M9 straps are the block's supply pins. M7 carries only signals and the
+vias of the strap stacks. M6 and M8 both run east and west, and the stacks join
+M5 straight to M8 where they cross, and the M8 straps lie in the gaps between M6
+pairs to leave room for the stacks' M6 pads. The bin buffers' supply pins are
+horizontal M4 stripes, 62 of each net, which the M5 straps cross and join with
+V4 cuts. Cut pitches of 0.078 um (M5 to M8) and 0.114 um (M8 to M9) keep the
+stacked vias at the deck's spacing.
+
+The drop limit is 3% of 0.7 V, or 21 mV on each rail, with 3 mW on each bin
+buffer and 2 mW on each bank, 44 mW in all. A bin buffer draws 2.8 uA/um2. The
+logic's power is known only once the workload has been simulated, so we allow
+100 mW for it and size the grid for a hot spot of 6 uW/um2 (8.6 uA/um2), three
+times the bin buffer's density. A strap of resistance r per um that collects j
+per um and is fed every L um drops j r L^2 / 8 at its middle. With the M5 and
+M6 pitch P and the M8 and M9 pitch 2P, the M5 straps are fed where they cross
+M8, so L = 2P for them. The sheet and via resistances are those that sign-off
+uses for ASAP7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 10 20
+
+   * - Part of the path
+     - r, j
+     - L
+     - Drop at P = 5.4 um
+   * - Rails, M1 and M2 in parallel
+     - 27.9 Ohm/um, 4.6 uA/um
+     - P
+     - 0.47 mV
+   * - Stack from a rail to M5 (V2, V3 and V4, 46 Ohm), 25 uA
+     -
+     -
+     - 1.16 mV
+   * - M5 strap, 0.12 um wide
+     - 3.9 Ohm/um, 46 uA/um
+     - 2P
+     - 2.61 mV
+   * - Stack from M5 to M8 (28 Ohm a cut, 20 cuts), 0.5 mA
+     -
+     -
+     - 0.71 mV
+   * - M8 strap, 1.6 um wide
+     - 0.25 Ohm/um, 93 uA/um
+     - 2P
+     - 0.34 mV
+   * - V4 cuts into a bin buffer's stripes, 4.3 mA over 372 cuts of 11.8 Ohm
+     -
+     -
+     - 0.14 mV
+   * - Total
+     -
+     -
+     - 5.4 mV
+
+The M5 term grows with the cube of P, since both its current and the square of
+its feed distance grow with P. At P = 10.8 um it alone would be 21 mV, the whole
+limit, and the total about 31 mV, so the grid uses P = 5.4 um, with M8 and M9 at
+10.8 um. That keeps the estimate at a quarter of the limit for about 6% of
+the M5 tracks and 12% of the M6 tracks. The chip's grid adds its drop above
+the M9 pins, and the 3% is this level's share.
+
+Protocol models
+---------------
+
+The ordering and replay rules between the tile and the memory router are one of
+the tile's main jobs (design review, DR-1 and DR-2). They are checked in two
+small Murphi models, which ``make model`` runs outside CI.
+
+The message model holds the tile's spill beats, a router whose writes wait in a
+queue and reach its memory in any order across words, refill requests and their
+answers in order, tile resets with and without the channel reset, and the tag
+check. It runs at the smallest size at which requests collide: 2 bins of 3
+words over 4 passes, with queues of 2 or 3 entries. A message that a state does
+not expect is an error. The model checks that each refilled word is the spill
+of the current pass for its bin and index, that the request counts match the
+spills of the pass, and that no pass deadlocks. Two choices had to be made in
+writing it. The router reads its memory for a request only after all writes
+accepted before that request have landed, which is how a router can keep the
+contract's order. The last pass runs without a reset, so that a pass that
+cannot end shows as a deadlock instead of being rescued by a reset. Each rule
+that the design relies on is switched off once, and the model then fails: a
+gather that does not wait for its spill beats (DR-1), or a reset that leaves
+the channel alone (DR-2), returns a word that is not the spill of the pass.
+
+The bin manager model steps the port schedule cycle by cycle, with bin select,
+the staging groups, the bin buffers, the spill read pipeline, the spill port and
+the stop path to the ingress, and only the stalls and bypasses that this plan
+states. It is scaled down to 2 bins of 12 words, a high-water mark of 4 and a
+stop mark of the capacity less 5, as in the tile (59 of 64). It checks that:
+
+* the manager's fill does not exceed the buffer and always equals the words
+  stored,
+* no bin SRAM is read and written in one cycle, and only one bin drives the read
+  mux at a time,
+* a word is written only when it is complete, or at the flush, and no staging
+  slot is overwritten before its word is written,
+* a staging group holds at most two words,
+* each spill index is the word's place in its bin, and a bin that spilled keeps
+  exactly the high-water mark,
+* stop is not raised while ``spill_ready`` is high and every beat spreads over
+  distinct bins, and the ingress can always take beats again.
+
+Verification
+------------
+
+The top-level testbench is written from the Pinto-GAS interface and not from the
+RTL. It carries an independent binary32 arithmetic and a model of the memory router that
+stores spill beats by bin and index, delays its writes, answers requests in
+order with random latency and stalls all streams at random. It checks each rank
+bit for bit, the bin, index and data of each spill beat, the requests, and the
+handshake rules at all ports, and each run ends with ``BENCH PASS`` or fails. The runs hold their resets for the minimum of 16
+cycles and offers an edge beat in the first cycle after ``rst_n`` rises.
+Sign-off runs the bench on the RTL, and on the synthesized and final netlists
+from random start states and from all ones, and uses it for coverage and
+mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Run (``+test=``)
+     - Covers
+     - Findings
+   * - ``workload``
+     - sustained traffic with all lanes in range and spills, the scatter and
+       gather rates against 3.99 pairs a cycle, the activity for power
+     - DR-4, DR-6
+   * - ``random``
+     - random traffic, keep bits and stalls on all streams over several
+       passes, with packets in mid-pass
+     -
+   * - ``repeats``
+     - a hub vertex in slot 0 of every word, repeats at distances 1 to 8 on one
+       vertex and on the other half of one word, four lanes in one bank
+     - DR-5, DR-7
+   * - ``lanes``
+     - lane i to bin i for four bins with spills, and its rate
+     - DR-6
+   * - ``config``
+     - ``bins_in_use`` of 0, ``NUM_BINS`` + 1 and 31, packets in a row and in
+       mid-pass, an empty pass, a beat offered right after ``edge_last``
+     - DR-8, R2-1
+   * - ``reset_stream``
+     - resets during the edge stream, the spills, a stopped stream, the flush
+       and the rank output, and with partial words left in idle staging groups
+     - DR-3
+   * - ``reset_keep``, ``reset_channel``
+     - resets with refill answers owed, the router keeping them or resetting
+       its channel
+     - DR-2
+   * - ``flush_spill``
+     - a bin full at ``edge_last``, so that the flush spills just before its
+       refill request, with delayed router writes
+     - DR-1
+   * - ``arithmetic``
+     - NaN, infinities, subnormals, signed zeros and overflow in the pairs,
+       ``damping`` and ``teleport``
+     -
+
+All runs also check that ``edge_ready`` stays low from the accepted
+``edge_last`` to the final rank beat (R2-1). The other checks are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Run by
+   * - Adder and multiplier against the reference model's vectors
+     - unit bench in ``tests/fp32``
+   * - Banks, gather unit and apply unit: repeats, halves, bank conflicts,
+       a hub vertex
+     - unit bench in ``tests/accumulator``
+   * - Scatter side: rate with spills, spill contents and indices, tag check,
+       flush of partial words
+     - unit bench in ``tests/scatter``
+   * - Reference model against exact rational arithmetic
+     - ``tests/model``
+   * - Spill, refill and reset protocol (DR-1, DR-2)
+     - the Murphi models, ``make model``
+   * - G5 loop at the slow corner (DR-5), cell count against 50,000 (DR-12)
+     - trial synthesis, recorded in runs
+   * - Floorplan and scan targets: utilization, keep-outs, pin sides, macro
+       orientations, chains, routing layers
+     - ``scripts/check_floorplan.tcl``, in CI
+   * - Skew and insertion, in each mode and at each corner
+     - ``scripts/clock_skew.tcl``
+   * - Each macro's clock arrival against the flop arrivals (DR-10)
+     - ``scripts/macro_clock.tcl``
+   * - Slew on the clock network
+     - ``scripts/clock_slew.tcl``
+   * - Hold-buffer share (DR-10, R2-2), after the tree and after routing
+     - ``scripts/hold_buffer_share.tcl``
+   * - SLVT share
+     - ``scripts/slvt_share.tcl``
+   * - Utilization, as synthesized and as routed
+     - ``scripts/utilization.tcl``
+   * - Shift through every chain of the final netlist
+     - ``scripts/scan_shift.tcl``
+   * - No control output unknown after reset, in four states
+     - four-state reset simulation in the simulator
+   * - Shift-mode hold at FF (DR-11), timing, equivalence, IR drop, DRC, LVS,
+       coverage, mutants
+     - the sign-off command
+
+CI runs the bench on the RTL (with mutants, and coverage from RTL freeze), the
+flow through global placement, the equivalence of that netlist with the RTL, the
+early sign-off on the placed design and the floorplan check. ``make signoff``
+runs the whole sign-off and the scripts above from a clean checkout.
