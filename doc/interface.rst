@@ -254,6 +254,11 @@ count - 1 in index order, each with ``refill_bin`` and ``refill_index`` set.
 For each index the word returned is the one of the last spill beat with that
 bin and index accepted before the request.
 
+The words of a request are owed from the cycle in which the request is
+first offered (``refill_req_valid`` high), whether or not it has been accepted
+yet. The router's channel reset must take effect before ``refill_ready``
+rises after a tile reset.
+
 ``refill_ready`` is high whenever the tile is out of reset and its refill input
 buffer has room, whether or not a refill is owed. The tile compares each
 accepted beat with the word that it expects next (bin and index). A beat that
