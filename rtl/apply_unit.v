@@ -220,16 +220,17 @@ module apply_unit (
     always @(posedge gated_clk) begin
         if (rst) begin
             rank_valid <= 1'b0;
+            rank_last <= 1'b0;
             pass_done <= 1'b0;
         end else begin
             if (~rank_valid | rank_ready)
                 rank_valid <= (buffer_count != 3'd0);
+            if (pop)
+                rank_last <= buffer_head[128];
             pass_done <= accepted & rank_last;
         end
-        if (pop) begin
+        if (pop)
             rank_data <= buffer_head[127:0];
-            rank_last <= buffer_head[128];
-        end
     end
 
 endmodule

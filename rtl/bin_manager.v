@@ -3,7 +3,8 @@
 // complete, so the manager keeps an exact copy of every staging occupancy and fill
 // and chooses, per bin and cycle, a staging write, a read of the oldest word or
 // nothing. Reads feed the spill during the pass and the gather afterwards, and their
-// words reach the centre register two cycles after the decision register.
+// words reach the centre register two cycles after the decision register. The centre
+// register is also the gather word register, with the gw_* flags beside it.
 module bin_manager #(
     parameter NUM_BINS    = 16,
     parameter SPILL_DEPTH = 5
@@ -31,10 +32,8 @@ module bin_manager #(
     output wire [NUM_BINS-1:0]   gather_open,
 
     output wire                  refill_take,
-    output wire                  refill_take_delayed,
     output wire                  refill_pop,
     input  wire                  refill_push,
-    input  wire [171:0]          refill_head,
 
     input  wire [171:0]          centre_data,
 
@@ -81,11 +80,10 @@ module bin_manager #(
     reg [24:0] refill_left;
     reg [6:0]  resident_left;
 
-    // Decision, read and centre stages
+    // Decision and read stages
     reg        decide_spill;
     reg        decide_gw;
     reg        decide_refill;
-    reg        decide_resident;
     reg        decide_last;
     reg        decide_final;
 
@@ -94,17 +92,8 @@ module bin_manager #(
     reg [23:0] read_index;
     reg        read_gw;
     reg        read_refill;
-    reg        read_resident;
     reg        read_last;
     reg        read_final;
-
-    reg        centre_gw;
-    reg        centre_refill;
-    reg        centre_resident;
-    reg        centre_last;
-    reg        centre_final;
-
-    reg [171:0] gw_word;
 
     // Round robin over bins above the mark
     reg [NUM_BINS-1:0] requests;
@@ -335,42 +324,37 @@ module bin_manager #(
         end
     end
 
-    // Read and gather word pipeline
+    // Read pipeline and the gw_* flags, which load with the centre register
     always @(posedge clk) begin
         if (rst) begin
             decide_spill <= 1'b0;
             decide_gw <= 1'b0;
             decide_refill <= 1'b0;
-            decide_resident <= 1'b0;
+            decide_last <= 1'b0;
+            decide_final <= 1'b0;
             read_spill <= 1'b0;
             read_gw <= 1'b0;
             read_refill <= 1'b0;
-            read_resident <= 1'b0;
-            centre_gw <= 1'b0;
-            centre_refill <= 1'b0;
-            centre_resident <= 1'b0;
+            read_last <= 1'b0;
+            read_final <= 1'b0;
+            gw_valid <= 1'b0;
+            gw_last <= 1'b0;
+            gw_final <= 1'b0;
         end else begin
             decide_spill <= taken;
             decide_gw <= issue_gw;
             decide_refill <= issue_refill;
-            decide_resident <= issue_resident;
+            decide_last <= issue_last;
+            decide_final <= issue_last & gather_final;
             read_spill <= decide_spill;
             read_gw <= decide_gw;
             read_refill <= decide_refill;
-            read_resident <= decide_resident;
-            centre_gw <= read_gw;
-            centre_refill <= read_refill;
-            centre_resident <= read_resident;
+            read_last <= decide_last;
+            read_final <= decide_final;
+            gw_valid <= read_gw;
+            gw_last <= read_last;
+            gw_final <= read_final;
         end
-    end
-
-    always @(posedge clk) begin
-        decide_last <= issue_last;
-        decide_final <= issue_last & gather_final;
-        read_last <= decide_last;
-        read_final <= decide_final;
-        centre_last <= read_last;
-        centre_final <= read_final;
     end
 
     // Spill bin and index
@@ -420,35 +404,20 @@ module bin_manager #(
         end
     endgenerate
 
-    // Refill request and buffer claims
+    // Refill request and buffer claims. The refill head enters the centre register
+    // on the edge that pops it.
     assign gather_open = gather_bin & {NUM_BINS{gather_load}};
     assign refill_take = decide_refill;
-    assign refill_take_delayed = read_refill;
-    assign refill_pop = centre_refill;
+    assign refill_pop = read_refill;
 
-    // Gather word register
-    always @(posedge clk) begin
-        if (rst) begin
-            gw_valid <= 1'b0;
-            gw_last <= 1'b0;
-            gw_final <= 1'b0;
-        end else begin
-            gw_valid <= centre_gw;
-            gw_last <= centre_gw & centre_last;
-            gw_final <= centre_gw & centre_final;
-        end
-    end
-
-    always @(posedge clk) begin
-        gw_word <= (refill_head & {172{centre_refill}}) | (centre_data & {172{centre_resident}});
-    end
-
+    // Gather word, straight from the centre register. No bin is selected for an empty
+    // bin's word, so it arrives with every slot zero.
     generate
         for (g = 0; g < 4; g = g + 1) begin : slot
-            assign gw_data[64*g +: 32] = gw_word[43*g +: 32];
-            assign gw_data[64*g+32 +: 10] = gw_word[43*g+32 +: 10];
+            assign gw_data[64*g +: 32] = centre_data[43*g +: 32];
+            assign gw_data[64*g+32 +: 10] = centre_data[43*g+32 +: 10];
             assign gw_data[64*g+42 +: 6] = 6'd0;
-            assign gw_data[64*g+48] = gw_word[43*g+42];
+            assign gw_data[64*g+48] = centre_data[43*g+42];
             assign gw_data[64*g+49 +: 15] = 15'd0;
         end
     endgenerate

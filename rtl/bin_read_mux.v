@@ -5,6 +5,8 @@ module bin_read_mux #(
     input  wire                    clk,
     input  wire [172*NUM_BINS-1:0] bin_rdata,
     input  wire [NUM_BINS-1:0]     bin_select,
+    input  wire [171:0]            refill_word,
+    input  wire                    refill_select,
     output reg  [171:0]            centre_data
 );
 
@@ -17,6 +19,7 @@ module bin_read_mux #(
     reg [171:0] column_or [0:NUM_COLUMNS-1];
     reg [171:0] west;
     reg [171:0] east;
+    reg [171:0] refill;
 
     always @(*) begin
         for (c = 0; c < NUM_COLUMNS; c = c + 1) begin
@@ -30,10 +33,13 @@ module bin_read_mux #(
             west = west | column_or[c];
         for (c = NUM_COLUMNS / 2; c < NUM_COLUMNS; c = c + 1)
             east = east | column_or[c];
+        refill = refill_word & {172{refill_select}};
     end
 
+    // A refilled word joins at the final OR, which keeps it off the path from the
+    // farthest bin
     always @(posedge clk) begin
-        centre_data <= west | east;
+        centre_data <= west | east | refill;
     end
 
 endmodule

@@ -1,7 +1,9 @@
-// Gather front end, which buffers bin words and routes their pairs to the four banks.
-// The eight-entry word buffer matches the sender's credits, and the head word gives each
-// bank its lowest pending slot every cycle, so pairs that meet in one bank go in slot order.
-// After the last word of a bin, gather_done follows the final bank write.
+// Gather front end, which routes the pairs of each bin word to the four banks.
+// The current word gives each bank its lowest pending slot every cycle, so pairs that
+// meet in one bank go in slot order. A word arriving at an empty buffer is routed in the
+// same cycle, and only words that wait behind a bank conflict are read back from the
+// eight-entry buffer that matches the sender's credits. After the last word of a bin,
+// gather_done follows the final bank write.
 module gather_unit (
     input  wire         clk,
     input  wire         rst,
@@ -30,6 +32,7 @@ module gather_unit (
     reg [2:0] write_pointer;
     reg [2:0] read_pointer;
     reg [3:0] occupancy;
+    reg       buffer_empty;
 
     wire [ENTRY_BITS-1:0] incoming;
 
@@ -47,9 +50,10 @@ module gather_unit (
             buffer[write_pointer] <= incoming;
     end
 
-    // Head word
-    wire [ENTRY_BITS-1:0] head = buffer[read_pointer];
-    wire                  head_present = (occupancy != 4'd0);
+    // Current word, from the buffer head or straight from the port when the buffer
+    // is empty. An empty buffer always has issued clear.
+    wire [ENTRY_BITS-1:0] head = buffer_empty ? incoming : buffer[read_pointer];
+    wire                  head_present = ~buffer_empty | gw_valid;
     wire                  head_last = head[ENTRY_BITS-2];
     wire                  head_final = head[ENTRY_BITS-1];
 
@@ -87,7 +91,7 @@ module gather_unit (
 
             assign bank_choice[4*g +: 4] = chosen;
 
-            // Bank register (G3)
+            // Bank register (G2)
             reg        bank_valid;
             reg [7:0]  bank_address;
             reg [31:0] bank_value;
@@ -110,14 +114,35 @@ module gather_unit (
 
     wire [3:0] issue_now = bank_choice[3:0] | bank_choice[7:4] | bank_choice[11:8] | bank_choice[15:12];
 
-    wire word_done = head_present & ((pending & ~issue_now) == 4'd0);
+    // The word is done when no two of its pending slots share a bank. This is taken
+    // from the slots directly, to keep the bank choice off the path to the pointers.
+    reg conflict;
+    integer i;
+    integer j;
 
-    // Buffer pointers and credits
+    always @(*) begin
+        conflict = 1'b0;
+        for (i = 0; i < 4; i = i + 1)
+            for (j = i + 1; j < 4; j = j + 1)
+                if (pending[i] & pending[j] & (slot_local[i][1:0] == slot_local[j][1:0]))
+                    conflict = 1'b1;
+    end
+
+    wire word_done = head_present & ~conflict;
+
+    // Buffer pointers and credits. Every word is written at write_pointer. A word
+    // routed on arrival also leaves with word_done on that edge, which returns its
+    // credit and keeps the buffer empty. word_done is late, and it only selects
+    // between counts prepared without it.
+    wire [3:0] occupancy_kept = occupancy + {3'd0, gw_valid};
+    wire [3:0] occupancy_done = occupancy_kept - 4'd1;
+
     always @(posedge clk) begin
         if (rst) begin
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
             occupancy <= 4'd0;
+            buffer_empty <= 1'b1;
             issued <= 4'd0;
             gw_credit <= 1'b0;
         end else begin
@@ -125,7 +150,8 @@ module gather_unit (
                 write_pointer <= write_pointer + 3'd1;
             if (word_done)
                 read_pointer <= read_pointer + 3'd1;
-            occupancy <= occupancy + {3'd0, gw_valid} - {3'd0, word_done};
+            occupancy <= word_done ? occupancy_done : occupancy_kept;
+            buffer_empty <= word_done ? (occupancy_kept == 4'd1) : (occupancy_kept == 4'd0);
             issued <= word_done ? 4'd0 : issued | issue_now;
             gw_credit <= word_done;
         end
@@ -138,13 +164,15 @@ module gather_unit (
     always @(posedge clk) begin
         if (rst) begin
             drain <= 4'd0;
+            drain_final <= 4'd0;
             gather_done <= 1'b0;
+            gather_final <= 1'b0;
         end else begin
             drain <= {drain[2:0], word_done & head_last};
+            drain_final <= {drain_final[2:0], word_done & head_last & head_final};
             gather_done <= drain[3];
+            gather_final <= drain_final[3];
         end
-        drain_final <= {drain_final[2:0], head_final};
-        gather_final <= drain_final[3];
     end
 
 endmodule

@@ -96,7 +96,6 @@ module pinto_gas #(
     wire [NUM_BINS-1:0]       gather_open;
 
     wire                      refill_take;
-    wire                      refill_take_delayed;
     wire                      refill_pop;
     wire                      refill_push;
     wire [171:0]              refill_head;
@@ -219,10 +218,12 @@ module pinto_gas #(
     bin_read_mux #(
         .NUM_BINS (NUM_BINS)
     ) u_read_mux (
-        .clk         (clk),
-        .bin_rdata   (bin_rdata),
-        .bin_select  (bin_read_select),
-        .centre_data (centre_data)
+        .clk           (clk),
+        .bin_rdata     (bin_rdata),
+        .bin_select    (bin_read_select),
+        .refill_word   (refill_head),
+        .refill_select (refill_pop),
+        .centre_data   (centre_data)
     );
 
     bin_manager #(
@@ -248,10 +249,8 @@ module pinto_gas #(
         .spill_total         (spill_total),
         .gather_open         (gather_open),
         .refill_take         (refill_take),
-        .refill_take_delayed (refill_take_delayed),
         .refill_pop          (refill_pop),
         .refill_push         (refill_push),
-        .refill_head         (refill_head),
         .centre_data         (centre_data),
         .gw_valid            (gw_valid),
         .gw_data             (gw_data),
@@ -299,7 +298,6 @@ module pinto_gas #(
         .gather_open      (gather_open),
         .spill_total      (spill_total),
         .take             (refill_take),
-        .take_delayed     (refill_take_delayed),
         .pop              (refill_pop),
         .push             (refill_push),
         .head_data        (refill_head)

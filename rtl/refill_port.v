@@ -25,7 +25,6 @@ module refill_port #(
     input  wire [25*NUM_BINS-1:0] spill_total,
 
     input  wire                   take,
-    input  wire                   take_delayed,
     input  wire                   pop,
     output reg                    push,
     output wire [171:0]           head_data
@@ -199,10 +198,11 @@ module refill_port #(
     assign head_data = head_word;
 
     // The next beat that refill_ready admits lands in the buffer three edges from
-    // now, after the words already claimed by the bin manager (take and
-    // take_delayed) have left, so those count as free.
+    // now. A word that the bin manager has claimed (take) leaves one edge before
+    // that, so it counts as free. A claim made this cycle is not counted, which
+    // still leaves room for one word a cycle.
     wire [3:0] claimed = {1'b0, count_next} + {3'b000, refill_ready} + 4'd1;
-    wire [3:0] freeing = {3'b000, take} + {3'b000, take_delayed};
+    wire [3:0] freeing = {3'b000, take};
 
     always @(posedge clk) begin
         if (rst) begin
