@@ -341,7 +341,7 @@ For bin b the bin manager sends the refilled words and then the resident words,
 head to tail, one a cycle over the ``gw_*`` words. An empty bin sends one word
 with no valid slot. The last word carries ``gw_last``, and the last bin
 ``gw_final``. The sender holds 8 credits, one for each entry of the gather
-unit's word buffer. A credit comes back at most 6 cycles after the word that used
+unit's word buffer. A credit comes back at most 4 cycles after the word that used
 it was issued, so the credits don't throttle a steady stream. The next bin starts
 when the apply step reports ``bin_done``.
 
