@@ -1,0 +1,105 @@
+# Pinto-GAS: synthesis, layout, checks and sign-off
+
+DESIGN = pinto_gas
+RTL = $(sort $(wildcard rtl/*.v))
+SYNTH_DIR = build/synth
+FLOW = build/flow
+STAMPS = build/stamps
+SIGNOFF = signoff run signoff/$(DESIGN).toml
+
+include tools/tools.mk
+
+.PHONY: unit all synth floorplan scan-swap power-grid global-place scan-stitch place picture early equivalence check-floorplan check check-rtl clean FORCE
+all: place
+
+# A stage is redone when the content of its inputs changes. Each stamp holds the hash of those
+# inputs and of the tools' versions, and is rewritten only when that hash changes.
+# $(call stamp,NAME,FILES)
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo '$(TOOL_VERSIONS) $(NUM_BINS)'; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+FORCE:
+
+# Synthesis
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl flow/settings.tcl constraints/flow.sdc constraints/ports.sdc))
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(call run_synth,$(SYNTH_DIR)/synth.log)
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# Layout stages, each from the database of the one before
+STAGES = 01_floorplan 02_scan_swap 03_power_grid 04_global_place 05_scan_stitch 06_place_repair
+STAGE_INPUT_01_floorplan = $(SYNTH_DIR)/$(DESIGN).v
+STAGE_INPUT_02_scan_swap = $(FLOW)/01_floorplan.odb
+STAGE_INPUT_03_power_grid = $(FLOW)/02_scan_swap.odb
+STAGE_INPUT_04_global_place = $(FLOW)/03_power_grid.odb
+STAGE_INPUT_05_scan_stitch = $(FLOW)/04_global_place.odb
+STAGE_INPUT_06_place_repair = $(FLOW)/05_scan_stitch.odb
+
+define layout_stage
+$(eval $(call stamp,$(1),$(STAGE_INPUT_$(1)) flow/$(1).tcl flow/settings.tcl constraints/flow.sdc constraints/ports.sdc))
+$(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(FLOW)/logs
+	$$(call run_pnr,flow/$(1).tcl,$(FLOW)/logs/$(1).log)
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+floorplan: $(FLOW)/01_floorplan.odb
+scan-swap: $(FLOW)/02_scan_swap.odb
+power-grid: $(FLOW)/03_power_grid.odb
+global-place: $(FLOW)/04_global_place.odb
+scan-stitch: $(FLOW)/05_scan_stitch.odb
+place: $(FLOW)/06_place_repair.odb
+
+# Checks on the placed design
+check-floorplan: $(FLOW)/06_place_repair.odb
+	$(call run_pnr,scripts/check_floorplan.tcl,$(FLOW)/logs/check_floorplan.log)
+	@grep '^Floorplan check' $(FLOW)/logs/check_floorplan.log
+
+equivalence: $(FLOW)/06_place_repair.odb
+	$(call run_equivalence,$(FLOW)/06_place_repair.v,build/equivalence)
+
+early: $(FLOW)/06_place_repair.odb
+	$(SIGNOFF) --early $(FLOW)/06_place_repair.def
+
+# Continuous integration: the RTL checks of sign-off, then the layout to placement with its own checks
+CI_SIGNOFF_CHECKS = lock,design,bench
+# The test command: every landing check, with a count of passed and failed steps
+check:
+	scripts/ci_steps.sh
+
+check-rtl:
+	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS)
+
+# Unit benches in the four-state simulator
+UNIT = build/unit
+FP32_FILES = tests/fp32/fp32_tb.v rtl/fp32_add.v rtl/fp32_mul.v
+GATHER_FILES = tests/accumulator/accumulator_tb.v rtl/gather_unit.v rtl/accumulator.v rtl/apply_unit.v \
+	rtl/fp32_add.v rtl/fp32_mul.v rtl/clock_gate.v rtl/sram_128x64_1r1w.v models/fakeregfile_128x64.v \
+	models/ICGx1_ASAP7_75t_L.v
+SCATTER_TESTS = lanes random partial pressure onebin empty reset
+unit: unit-datapath $(addprefix unit-scatter-,$(SCATTER_TESTS))
+
+unit-datapath:
+	@mkdir -p $(UNIT)
+	$(call run_sim,$(FP32_FILES),fp32_tb,+vectors=tests/cases/fp32_vectors.txt,$(UNIT)/fp32.log)
+	$(call run_sim,$(GATHER_FILES),accumulator_tb,+words=tests/cases/accumulator_sum_words.txt +ranks=tests/cases/accumulator_sum_ranks.txt +gaps=30 +ready=40 +seed=3,$(UNIT)/sum.log)
+	$(call run_sim,$(GATHER_FILES),accumulator_tb,+words=tests/cases/accumulator_rank_words.txt +ranks=tests/cases/accumulator_rank_ranks.txt +gaps=30 +ready=40 +seed=3,$(UNIT)/rank.log)
+
+unit-scatter-%:
+	@mkdir -p $(UNIT)
+	$(call run_sim,-I . -f tests/scatter/bin_side.f,bin_side_tb,+test=$* +seed=1,$(UNIT)/scatter_$*.log)
+
+# Picture for the README
+picture: $(FLOW)/06_place_repair.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/06_place_repair.def PICTURE_PNG=doc/layout.png \
+		openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW) $(STAMPS) build/equivalence
+
+-include flow/backend.mk
+-include model/model.mk

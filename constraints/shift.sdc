@@ -1,0 +1,20 @@
+# Pinto-GAS scan shift mode
+
+# Shift clock, 100 MHz on the same pin
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# Shift holds scan_en high, which selects SI on every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.sdc]
+
+# West edge, scan
+set_input_delay {*}$outside -max 2000 [get_ports -filter "direction == input" scan_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" scan_*]
+set_output_delay {*}$outside -max 2000 [get_ports -filter "direction == output" scan_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" scan_*]

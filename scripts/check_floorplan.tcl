@@ -1,0 +1,239 @@
+# Holds the placed layout and the flow's settings to the floorplan and scan targets
+source flow/settings.tcl
+set placed [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/06_place_repair.odb"}]
+read_db $placed
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set failures 0
+proc check {name passed detail} {
+    puts [format "%-4s %-34s %s" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
+    if {!$passed} { incr ::failures }
+}
+proc microns {dbu} {
+    ord::dbu_to_microns $dbu
+}
+proc box_microns {box} {
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+lassign [box_microns [$block getCoreArea]] core_lx core_ly core_ux core_uy
+lassign [box_microns [$block getDieArea]] die_lx die_ly die_ux die_uy
+set tolerance 0.01
+
+# Utilization of the synthesized netlist in the core
+set cell_area 0.0
+set macro_area 0.0
+set netlist [open $synth_netlist]
+foreach line [split [read $netlist] \n] {
+    if {![regexp {^\s+([A-Za-z]\w*)\s+(\\\S+|[\w$]+)\s*\($} $line -> cell]} continue
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+close $netlist
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+check utilization [expr {$cell_area > 0 && abs($used - $utilization) < 0.005}] \
+    [format "%.1f%% of a %.1f x %.1f um core (target %.0f%%)" [expr {100 * $used}] $core_width $core_height [expr {100 * $utilization}]]
+set ratio [expr {$core_width / $core_height}]
+check aspect_ratio [expr {abs($ratio / $aspect_ratio - 1) < 0.05}] [format "%.2f (target %.1f)" $ratio $aspect_ratio]
+
+# Macros
+set bin_buffers {}
+set banks {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name eq $bin_buffer_master} { lappend bin_buffers $inst }
+    if {$name eq $bank_master} { lappend banks $inst }
+}
+check macro_count [expr {[llength $bin_buffers] >= 4 && [llength $bin_buffers] % 4 == 0 && [llength $banks] == 4}] \
+    "[llength $bin_buffers] bin buffers, [llength $banks] banks"
+
+# Bin buffers flush with the north or south core edge, read pins toward the central channel,
+# and each pin edge facing a partner across a channel
+set rows {north {} south {}}
+set bad {}
+foreach inst $bin_buffers {
+    lassign [box_microns [$inst getBBox]] lx ly ux uy
+    set orientation [$inst getOrient]
+    if {abs($uy - $core_uy) < $tolerance && $orientation in {R0 MY}} {
+        dict lappend rows north [list $lx $ux $orientation]
+    } elseif {abs($ly - $core_ly) < $tolerance && $orientation in {MX R180}} {
+        dict lappend rows south [list $lx $ux $orientation]
+    } else {
+        lappend bad "[$inst getName] $orientation"
+    }
+}
+check bin_buffer_rows [expr {![llength $bad]}] [expr {[llength $bad] ? "misplaced: $bad" : "north and south rows flush with the core"}]
+set unpaired 0
+foreach row {north south} {
+    set macros [lsort -real -index 0 [dict get $rows $row]]
+    foreach macro $macros next [lrange $macros 1 end] {
+        lassign $macro lx ux orientation
+        set faces_east [expr {$orientation in {MY R180}}]
+        if {!$faces_east} continue
+        if {$next eq "" || [lindex $next 2] ni {R0 MX} || abs([lindex $next 0] - $ux - $bin_channel) > 0.1} {
+            incr unpaired
+        }
+    }
+}
+set facing 0
+foreach row {north south} {
+    foreach macro [dict get $rows $row] {
+        if {[lindex $macro 2] in {MY R180}} { incr facing }
+    }
+}
+check pin_channels [expr {!$unpaired && 2 * $facing == [llength $bin_buffers]}] \
+    "$facing face-to-face pairs, $unpaired without a partner [format %.2f $bin_channel] um across"
+set centre_x [expr {($core_lx + $core_ux) / 2}]
+set west 0
+foreach inst $bin_buffers {
+    lassign [box_microns [$inst getBBox]] lx ly ux uy
+    if {$ux < $centre_x} { incr west }
+}
+set columns [expr {[llength $bin_buffers] / 4}]
+check column_halves [expr {$west == 4 * ($columns / 2)}] "$west of [llength $bin_buffers] bin buffers west of the centre"
+
+# Banks in the centre section, between the innermost columns
+set centre_lx $core_lx
+set centre_ux $core_ux
+foreach inst $bin_buffers {
+    lassign [box_microns [$inst getBBox]] lx ly ux uy
+    if {$ux < $centre_x} { set centre_lx [expr {max($centre_lx, $ux)}] } else { set centre_ux [expr {min($centre_ux, $lx)}] }
+}
+set outside 0
+foreach inst $banks {
+    lassign [box_microns [$inst getBBox]] lx ly ux uy
+    if {$lx < $centre_lx || $ux > $centre_ux || [$inst getOrient] ni {R0 MY}} { incr outside }
+}
+check bank_placement [expr {!$outside}] "$outside of [llength $banks] banks outside the centre section or turned"
+
+# Keep-outs: no standard cell within the halo of a macro
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [box_microns [$inst getBBox]] lx ly ux uy
+    foreach macro [concat $bin_buffers $banks] {
+        lassign [box_microns [$macro getBBox]] mlx mly mux muy
+        if {$lx < $mux + $macro_halo - $tolerance && $ux > $mlx - $macro_halo + $tolerance
+            && $ly < $muy + $macro_halo - $tolerance && $uy > $mly - $macro_halo + $tolerance} {
+            incr intruders
+            break
+        }
+    }
+}
+check macro_keepouts [expr {!$intruders}] "$intruders cells within $macro_halo um of a macro"
+
+# Pins: fetch streams and clk north over the centre section, router streams south, scan west
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+    set within [expr {$x > $centre_lx && $x < $centre_ux}]
+    if {[string match {scan_*} $name]} {
+        set good [expr {$x - $die_lx < 1}]
+    } elseif {[regexp {^(spill|refill)_} $name]} {
+        set good [expr {$y - $die_ly < 1 && $within}]
+    } elseif {$name eq "clk"} {
+        set good [expr {$die_uy - $y < 1 && abs($x - ($die_lx + $die_ux) / 2) < 1}]
+    } else {
+        set good [expr {$die_uy - $y < 1 && $within}]
+    }
+    if {!$good} { lappend misplaced $name }
+}
+check pin_sides [expr {![llength $misplaced]}] \
+    [expr {[llength $misplaced] ? "off their side: [lrange $misplaced 0 7]" : "north, south and west as planned, clk at the north midpoint"}]
+
+# Scan chains, traced through buffers and inverters from scan_in[i] to scan_out[i]
+proc scan_loads {net} {
+    set found {}
+    set visited {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && [$inst getName] ni $visited} {
+                lappend visited [$inst getName]
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+    }
+    return $found
+}
+set count_limit [llength [$block getInsts]]
+set lengths {}
+set broken {}
+set on_chains 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set loads [scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set length 0
+    while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop"} {
+        incr length
+        set loads [scan_loads [[[lindex $loads 0 1] findITerm QN] getNet]]
+        if {$length > $count_limit} break
+    }
+    if {$loads ne [list [list port "scan_out\[$chain\]"]]} { lappend broken $chain }
+    lappend lengths $length
+    incr on_chains $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} { incr flops }
+}
+check scan_chains [expr {![llength $broken] && [llength $lengths] == 16}] \
+    [expr {[llength $broken] ? "chains $broken do not run from scan_in to scan_out" : "[llength $lengths] chains from scan_in\[i\] to scan_out\[i\]"}]
+check chain_lengths [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+    "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+check chain_cover [expr {$on_chains == $flops}] "$on_chains of $flops scan flops on chains, no SRAM"
+
+# Layers: signals on M1 to M7, the supply mesh and pins on M8 and M9, no strap on M7
+set tech [$db getTech]
+set highest 0
+foreach range [list $signal_layers $clock_layers] {
+    foreach layer [split $range -] {
+        set highest [expr {max($highest, [[$tech findLayer $layer] getRoutingLevel])}]
+    }
+}
+check signal_layers [expr {$highest <= [[$tech findLayer M7] getRoutingLevel]}] "signals $signal_layers, clocks $clock_layers"
+set strap_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { dict set strap_layers [[$box getTechLayer] getName] 1 }
+        }
+    }
+}
+set pin_layers {}
+foreach name {VDD VSS} {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] { dict set pin_layers [[$box getTechLayer] getName] 1 }
+    }
+}
+check supply_layers [expr {"M8" in [dict keys $strap_layers] && "M9" in [dict keys $strap_layers] && "M7" ni [dict keys $strap_layers]
+    && [dict keys $pin_layers] eq "M9"}] "straps on [lsort [dict keys $strap_layers]], supply pins on [dict keys $pin_layers]"
+
+puts "Floorplan check: $failures failed"
+if {$failures} {
+    exit 1
+}
