@@ -28,3 +28,8 @@ endef
 define run_sim
 	$(SIM) sim $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
+
+# A gate-level simulation whose log a check script judges: $(1) file list, $(2) top, $(3) the log
+define run_netlist_sim
+$(SIM) sim -nospecify --seed 1 -f $(1) --top $(2) > $(3) 2>&1 || true
+endef
