@@ -9,7 +9,7 @@ SIGNOFF = signoff run signoff/$(DESIGN).toml
 
 include tools/tools.mk
 
-.PHONY: unit all synth floorplan scan-swap power-grid global-place scan-stitch place picture early equivalence check-floorplan check check-rtl clean FORCE
+.PHONY: signoff unit all synth floorplan scan-swap power-grid global-place scan-stitch place picture early equivalence check-floorplan check check-rtl clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes. Each stamp holds the hash of those
@@ -103,3 +103,10 @@ clean:
 
 -include flow/backend.mk
 -include model/model.mk
+
+# Full sign-off: the layout to GDS and views, the sign-off command, then the project's own checks
+signoff: views
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status

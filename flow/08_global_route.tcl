@@ -1,0 +1,49 @@
+# Global route on M2 to M7, then repair with parasitics from the routes
+
+source flow/settings.tcl
+set_thread_count $threads
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $corner_libs($corner) $repair_libs($corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/07_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $platform/setRC.tcl
+set_dont_use $place_dont_use
+
+# Layers
+# M2 carries the rails' pin access and M3 the macro pin escapes, so both keep more room in hand than the upper layers.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+global_route -congestion_report_file $results/08_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5
+set_dont_use $place_dont_use
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/08_congestion_repaired.rpt
+check_placement
+
+# Reports
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $results/08_global_route.odb

@@ -1,0 +1,82 @@
+# Back end: clock tree to GDS, hand-off views and the project's own sign-off scripts
+
+BACKEND = build/be
+HANDOFF = $(BACKEND)/handoff
+CHECKS = $(BACKEND)/signoff
+CORNERS = slow fast
+MODES = func shift
+
+.PHONY: cts route eco fill final gds views signoff-scripts
+
+# Layout stages after placement
+BACKEND_STAGES = 07_cts 08_global_route 09_detail_route 10_eco 11_fill 12_final
+STAGE_INPUT_07_cts = $(FLOW)/06_place_repair.odb
+STAGE_INPUT_08_global_route = $(FLOW)/07_cts.odb
+STAGE_INPUT_09_detail_route = $(FLOW)/08_global_route.odb
+STAGE_INPUT_10_eco = $(FLOW)/09_detail_route.odb
+STAGE_INPUT_11_fill = $(FLOW)/10_eco.odb
+STAGE_INPUT_12_final = $(FLOW)/11_fill.odb
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call layout_stage,$(stage))))
+
+FINAL_FILES = $(FLOW)/final.def $(FLOW)/$(DESIGN).final.v $(foreach corner,$(CORNERS),$(FLOW)/$(DESIGN).$(corner).spef)
+$(FINAL_FILES): $(FLOW)/12_final.odb ;
+
+cts: $(FLOW)/07_cts.odb
+route: $(FLOW)/09_detail_route.odb
+eco: $(FLOW)/10_eco.odb
+fill: $(FLOW)/11_fill.odb
+final: $(FINAL_FILES)
+
+# GDS: the kit's cell layouts merged into the final DEF. The SRAMs have no layout in the kit and stay
+# empty cells, which the merge log names.
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(shell printf 'source flow/settings.tcl\nputs [concat $$tech_lef $$cell_lefs $$macro_lefs]\n' | tclsh 2>/dev/null)
+CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(eval $(call stamp,13_gds_merge,$(FLOW)/final.def flow/13_gds_merge.py))
+$(FLOW)/$(DESIGN).gds: $(STAMPS)/13_gds_merge.sha
+	$(PYTHON_EXE) flow/13_gds_merge.py --def $(FLOW)/final.def --top $(DESIGN) \
+		--tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+		--allow-empty '^fake(ram|regfile)' --out $@ > $(FLOW)/logs/13_gds_merge.log 2>&1 \
+		|| { tail -20 $(FLOW)/logs/13_gds_merge.log; exit 1; }
+gds: $(FLOW)/$(DESIGN).gds
+
+# Hand-off views; each timing view comes from a session with its own corner alone
+$(eval $(call stamp,14_views,$(FLOW)/12_final.odb $(FINAL_FILES) flow/14_views.tcl flow/settings.tcl constraints/func.sdc constraints/ports.sdc))
+$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/14_views.sha
+	@mkdir -p $(HANDOFF)
+	$(foreach corner,$(CORNERS),VIEW_CORNER=$(corner) $(call run_pnr,flow/14_views.tcl,$(FLOW)/logs/14_views_$(corner).log);)
+views: $(HANDOFF)/$(DESIGN).lef $(FLOW)/$(DESIGN).gds
+	cp $(FLOW)/$(DESIGN).final.v $(HANDOFF)/$(DESIGN).v
+	cp $(foreach corner,$(CORNERS),$(FLOW)/$(DESIGN).$(corner).spef) $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc $(HANDOFF)/
+	cp $(FLOW)/$(DESIGN).gds $(HANDOFF)/
+
+# The project's own checks, after the sign-off command. Every script runs, and any FAIL fails the target.
+$(CHECKS)/clock_%.tsv: $(FINAL_FILES) scripts/clock_network.tcl
+	@mkdir -p $(CHECKS)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) NETLIST=$(FLOW)/$(DESIGN).final.v \
+		SPEF_PREFIX=$(FLOW)/$(DESIGN) OUT=$@ sta -no_splash -exit scripts/clock_network.tcl > $(CHECKS)/clock_$*.log 2>&1 \
+		|| { tail -20 $(CHECKS)/clock_$*.log; exit 1; }
+CLOCK_TABLES = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clock_$(mode)_$(corner).tsv))
+
+signoff-scripts: $(FINAL_FILES)
+	@mkdir -p $(CHECKS)
+	-@$(MAKE) --no-print-directory $(CLOCK_TABLES)
+	@status=0; \
+	for script in clock_skew macro_clock clock_slew; do \
+		tclsh scripts/$$script.tcl $(CHECKS) > $(CHECKS)/$$script.log 2>&1 || status=1; \
+		tail -1 $(CHECKS)/$$script.log; \
+	done; \
+	for script in hold_buffer_share slvt_share utilization; do \
+		DEF=$(FLOW)/final.def NETLIST=$(SYNTH_DIR)/$(DESIGN).v openroad -no_splash -exit scripts/$$script.tcl \
+			> $(CHECKS)/$$script.log 2>&1 || status=1; \
+		tail -1 $(CHECKS)/$$script.log; \
+	done; \
+	for bench in scan_shift reset_unknowns; do \
+		rm -rf $(CHECKS)/$$bench; \
+		tclsh scripts/$$bench.tcl bench $(FLOW)/$(DESIGN).final.v $(CHECKS)/$$bench > $(CHECKS)/$$bench.log 2>&1 || status=1; \
+		$(call run_netlist_sim,$(CHECKS)/$$bench/files.f,$${bench}_tb,$(CHECKS)/$$bench/simulation.log); \
+		tclsh scripts/$$bench.tcl check $(CHECKS)/$$bench $(CHECKS)/$$bench/simulation.log >> $(CHECKS)/$$bench.log 2>&1 || status=1; \
+		tail -1 $(CHECKS)/$$bench.log; \
+	done; \
+	exit $$status
