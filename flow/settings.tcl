@@ -6,6 +6,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set synth_dir build/synth
 set synth_netlist $synth_dir/$design.v
 set results build/flow
+if {[info exists ::env(FLOW_RESULTS)]} {
+    set results $::env(FLOW_RESULTS)
+}
 set threads 8
 
 # Libraries
