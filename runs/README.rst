@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slacks are at the slow
+corner in functional mode, hold at the fast corner, as the stage's own report
+gives them (estimated wires before routing, extracted after). A record of each
+run that decided something stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router markers
+     - Std-cell area (um2)
+     - Record
+   * - synth-16
+     - 08070c9 (16 bins)
+     - synthesis
+     - -163 (ideal clock, fan-out wires)
+     - -5,988
+     -
+     -
+     -
+     - 9,925
+     - Sizing of NUM_BINS
+   * - place-12
+     - 921cd08
+     - placement repair
+     - +26.4
+     - 0
+     - -14.9 (ideal clock)
+     -
+     -
+     - 10,700 after repair
+     - Trial placement at 12 bins
+   * - pass-1
+     - 921cd08
+     - final database, GDS
+     - +72.6
+     - 0
+     - +6.2
+     - 527 tracks on 512 gcell edges before the last passes, none short
+     - 793
+     - 10,941
+     - First full pass
