@@ -58,48 +58,87 @@ puts [format "Floorplan: standard cells %.0f um2, macros %.0f um2, core %.2f x %
 
 source $platform/openRoad/make_tracks.tcl
 
-# Bin buffers: four to a column around a vertical pin channel, two columns west of the centre
-# section and two east. North macros are R0 or MY and south ones MX or R180, so every read port
-# faces the central channel.
+# Bin buffers: four to a column, a north pair and a south pair around a vertical pin channel.
+# Half the pairs stand west of the centre section and half east. With an odd column count the
+# middle column's north pair goes west and its south pair east, which puts the centre section
+# under the clk pin. North macros are R0 or MY and south ones MX or R180, so every read port
+# faces its channel.
 set bin_buffers [lmap pair [lsort -dictionary -index 0 [lmap inst $bin_buffers {list [$inst getName] $inst}]] {lindex $pair 1}]
 set macro_width [ord::dbu_to_microns [[[lindex $bin_buffers 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $bin_buffers 0] getMaster] getHeight]]
 set column_width [snap [expr {2 * $macro_width + $bin_channel}] $site_width]
 set columns [expr {([llength $bin_buffers] + 3) / 4}]
-set west_columns [expr {$columns / 2}]
-set north_y [expr {$core_uy - $macro_height}]
-set south_y $core_ly
+set west_pairs(north) [expr {($columns + 1) / 2}]
+set west_pairs(south) [expr {$columns / 2}]
+set row_y(north) [expr {$core_uy - $macro_height}]
+set row_y(south) $core_ly
+set orientations(north) {MY R0}
+set orientations(south) {R180 MX}
 for {set column 0} {$column < $columns} {incr column} {
-    if {$column < $west_columns} {
-        set x [expr {$core_lx + $column * $column_width}]
-    } else {
-        set x [expr {$core_ux - ($columns - $column) * $column_width}]
-    }
-    set right_x [expr {$x + $column_width - $macro_width}]
-    set slots [list \
-        [list $x $north_y MY] [list $right_x $north_y R0] \
-        [list $x $south_y R180] [list $right_x $south_y MX]]
-    foreach slot $slots inst [lrange $bin_buffers [expr {4 * $column}] [expr {4 * $column + 3}]] {
-        if {$inst eq ""} continue
-        lassign $slot macro_x macro_y orientation
-        place_macro -macro_name [$inst getName] -location [list $macro_x $macro_y] -orientation $orientation -exact
+    foreach row {north south} {
+        if {$column < $west_pairs($row)} {
+            set x [expr {$core_lx + $column * $column_width}]
+        } else {
+            set x [expr {$core_ux - ($columns - $column) * $column_width}]
+        }
+        set first [expr {4 * $column + ($row eq "north" ? 0 : 2)}]
+        set slots [list $x [expr {$x + $column_width - $macro_width}]]
+        foreach macro_x $slots orientation $orientations($row) inst [lrange $bin_buffers $first [expr {$first + 1}]] {
+            if {$inst eq ""} continue
+            place_macro -macro_name [$inst getName] -location [list $macro_x $row_y($row)] -orientation $orientation -exact
+        }
     }
 }
-set centre_lx [expr {$core_lx + $west_columns * $column_width}]
-set centre_ux [expr {$core_ux - ($columns - $west_columns) * $column_width}]
-set centre_x [expr {($centre_lx + $centre_ux) / 2}]
+set centre_lx [expr {$core_lx + $west_pairs(north) * $column_width}]
+set centre_ux [expr {$core_ux - ($columns - $west_pairs(south)) * $column_width}]
+set centre_x [expr {($core_lx + $core_ux) / 2}]
 
-# Accumulator banks: two face-to-face pairs in the middle of the centre section, their pins on
-# the M4 tracks as well
+# Accumulator banks: two face-to-face pairs centred on the die, at least 19.98 um apart. The
+# bank's abstract leaves M4 open for 0.1 um inside its pin edge, where its own supply stripes
+# start, and the router reaches its pins cleanly only from an M5 track just inward of their
+# centre, with no M5 strap close by. Each bank therefore takes the nearest site that gives both.
 set banks [lmap pair [lsort -dictionary -index 0 [lmap inst $banks {list [$inst getName] $inst}]] {lindex $pair 1}]
 set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
 set bank_row_width [expr {[llength $banks] * $bank_width + ([llength $banks] - 1) * $bank_channel}]
-set x [snap [expr {$centre_x - $bank_row_width / 2}] $site_width]
 set bank_y [expr {round(($core_ly + $core_uy - $bank_height) / 2 / 0.048) * 0.048}]
-foreach inst $banks orientation {MY R0 MY R0} {
-    place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation -exact
-    set x [snap [expr {$x + $bank_width + $bank_channel}] $site_width]
+
+set m5_track_pitch 0.048
+set m5_track_offset 0.012
+set m5_pitch [dict get $m5_strap pitch]
+set m5_low [expr {$core_lx + [dict get $m5_strap offset] - [dict get $m5_strap width] / 2}]
+set m5_span [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+
+# The second pass shifts the row by what the first one drifted off the midpoint
+set start [expr {$centre_x - $bank_row_width / 2}]
+foreach pass {first second} {
+    set places {}
+    set x $start
+    foreach inst $banks orientation {MY R0 MY R0} {
+        set track_inset [expr {$orientation eq "MY" ? $bank_width - 0.020 : 0.018}]
+        set best ""
+        for {set step -100} {$step <= 100} {incr step} {
+            set candidate [expr {(round($x / $site_width) + $step) * $site_width}]
+            set phase [expr {fmod($candidate + $track_inset - $m5_track_offset, $m5_track_pitch)}]
+            if {min($phase, $m5_track_pitch - $phase) > 0.0005} continue
+            set edge [expr {$orientation eq "MY" ? $candidate + $bank_width : $candidate}]
+            set from_strap [expr {fmod($edge - $m5_low, $m5_pitch)}]
+            if {$from_strap < $m5_span + $bank_strap_clearance || $from_strap > $m5_pitch - $bank_strap_clearance} continue
+            if {[llength $places] && $candidate < $x - 1e-6} continue
+            if {$best eq "" || abs($candidate - $x) < abs($best - $x)} { set best $candidate }
+        }
+        if {$best eq ""} {
+            error "no site for [$inst getName] near x = $x with its pins on an M5 track and clear of the straps"
+        }
+        lappend places [list $inst $best $orientation]
+        set x [expr {$best + $bank_width + $bank_channel}]
+    }
+    set row_centre [expr {([lindex $places 0 1] + [lindex $places end 1] + $bank_width) / 2}]
+    set start [expr {$start + $centre_x - $row_centre}]
+}
+foreach place $places {
+    lassign $place inst bank_x orientation
+    place_macro -macro_name [$inst getName] -location [list $bank_x $bank_y] -orientation $orientation -exact
 }
 
 # Row keep-outs and taps; the tap cell also ends each row, so short rows beside macros keep a tap
@@ -110,7 +149,7 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 set pin_margin 5.0
 set north_region "top:[expr {$centre_lx + $pin_margin}]-[expr {$centre_ux - $pin_margin}]"
 set south_region "bottom:[expr {$centre_lx + $pin_margin}]-[expr {$centre_ux - $pin_margin}]"
-set scan_region "left:[expr {$south_y + $macro_height + $macro_halo}]-[expr {$north_y - $macro_halo}]"
+set scan_region "left:[expr {$row_y(south) + $macro_height + $macro_halo}]-[expr {$row_y(north) - $macro_halo}]"
 set_io_pin_constraint -pin_names [get_ports {edge_* rank_* rst_n}] -region $north_region
 set_io_pin_constraint -pin_names [get_ports {spill_* refill_*}] -region $south_region
 set_io_pin_constraint -pin_names [get_ports scan_*] -region $scan_region

@@ -87,6 +87,10 @@ set bin_channel 30.24
 # Each gap between banks holds an accumulator, about 630 um2, and stays wide enough for taps
 set bank_channel 19.98
 
+# A bank's pin edge keeps this far from the M5 straps, whose vias onto the bank's supply
+# stripes would otherwise crowd its pins
+set bank_strap_clearance 1.0
+
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_layers_horizontal {M4 M6}

@@ -93,12 +93,17 @@ check pin_channels [expr {!$unpaired && 2 * $facing == [llength $bin_buffers]}] 
     "$facing face-to-face pairs, $unpaired without a partner [format %.2f $bin_channel] um across"
 set centre_x [expr {($core_lx + $core_ux) / 2}]
 set west 0
+set west_north 0
 foreach inst $bin_buffers {
     lassign [box_microns [$inst getBBox]] lx ly ux uy
-    if {$ux < $centre_x} { incr west }
+    if {$ux < $centre_x} {
+        incr west
+        if {[$inst getOrient] in {R0 MY}} { incr west_north }
+    }
 }
 set columns [expr {[llength $bin_buffers] / 4}]
-check column_halves [expr {$west == 4 * ($columns / 2)}] "$west of [llength $bin_buffers] bin buffers west of the centre"
+check column_halves [expr {2 * $west == [llength $bin_buffers] && $west_north == 2 * (($columns + 1) / 2)}] \
+    "$west of [llength $bin_buffers] bin buffers west of the centre, $west_north of them north"
 
 # Banks in the centre section, between the innermost columns
 set centre_lx $core_lx
@@ -113,6 +118,44 @@ foreach inst $banks {
     if {$lx < $centre_lx || $ux > $centre_ux || [$inst getOrient] ni {R0 MY}} { incr outside }
 }
 check bank_placement [expr {!$outside}] "$outside of [llength $banks] banks outside the centre section or turned"
+
+# Bank row on the die midpoint, give or take the shift that their track and strap rule costs
+set bank_lx [tcl::mathfunc::min {*}[lmap inst $banks {microns [[$inst getBBox] xMin]}]]
+set bank_ux [tcl::mathfunc::max {*}[lmap inst $banks {microns [[$inst getBBox] xMax]}]]
+set offset [expr {($bank_lx + $bank_ux) / 2 - ($die_lx + $die_ux) / 2}]
+check bank_centring [expr {abs($offset) < 2.5}] [format "bank row %.2f um from the die midpoint" $offset]
+
+# Bank pin edges: an M5 track just inward of the pins' centre, and the straps clear
+set m5_straps {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                lappend m5_straps [list [microns [$box xMin]] [microns [$box xMax]]]
+            }
+        }
+    }
+}
+set badly_placed {}
+foreach inst $banks {
+    lassign [box_microns [$inst getBBox]] lx ly ux uy
+    if {[$inst getOrient] eq "MY"} {
+        set edge $ux
+        set track [expr {$ux - 0.020}]
+    } else {
+        set edge $lx
+        set track [expr {$lx + 0.018}]
+    }
+    set phase [expr {fmod($track - 0.012, 0.048)}]
+    set nearest [tcl::mathfunc::min {*}[lmap strap $m5_straps {
+        expr {max([lindex $strap 0] - $edge, $edge - [lindex $strap 1])}
+    }]]
+    if {min($phase, 0.048 - $phase) > 0.0005 || $nearest < $bank_strap_clearance - $tolerance} {
+        lappend badly_placed [format "%s (edge %.3f, strap %.3f um away)" [$inst getName] $edge $nearest]
+    }
+}
+check bank_pin_edges [expr {[llength $m5_straps] && ![llength $badly_placed]}] \
+    [expr {[llength $badly_placed] ? "off track or near a strap: $badly_placed" : "pins on M5 tracks, straps $bank_strap_clearance um or more away"}]
 
 # Keep-outs: no standard cell within the halo of a macro
 set intruders 0
