@@ -652,14 +652,15 @@ Macros
 
 The bin buffers stand in two rows, the north row flush with the north core edge
 and the south row flush with the south core edge, where the rows beside them
-keep their taps. A column is two face-to-face pairs, one in each row, whose pin edges
-share a vertical pin channel of 30.24 um. The column's four staging groups sit in
-that channel. A column is thus 2 x 33.25 + 30.24 = 96.77 um wide. Of the
-``NUM_BINS / 4`` = 3 columns, one stands at the west core edge and two at the
-east edge, and the centre section between them keeps 523.10 - 3 x 96.77 =
-232.8 um. The clock pin at the midpoint of the north edge (x = 262.6 um) then
-lies 213 um from the pin channel of the west column and 213 um from that of the
-outer east column, and the clock trunk is as long on both sides.
+keep their taps. A column is two face-to-face pairs, one in each row, whose pin
+edges share a vertical pin channel of 30.24 um. The column's four staging groups
+sit in that channel, and a column is 2 x 33.25 + 30.24 = 96.77 um wide. Half the
+pairs stand on each side of the centre section, so the section and its bank row
+sit under the clock pin. With ``NUM_BINS / 4`` = 3 columns, the middle column is
+split: its north pair stands west, next to the west column, and its south pair
+east, next to the east column. The centre section then spans x = 194.6 to
+330.1 um (135.5 um), and the farthest read pin is about 213 um from the centre
+register. With 16 bins the same rule gives two whole columns a side.
 
 .. list-table::
    :header-rows: 1
@@ -691,11 +692,18 @@ M4 and 174 M6 tracks). The scatter lanes (about 200 wires) and the read mux (172
 wires on each side) therefore also run on M6 over the macros, which block only
 M1 to M4.
 
-The four accumulator banks stand in one row in the middle of the centre section,
-as two face-to-face pairs (MY and R0), 19.98 um apart, 93.4 um wide in all and
-centred on the core's height. The gather unit and apply unit sit around them,
-the ingress and bin select next to the north pins, and the spill and refill
-ports next to the south pins. The macros have a keep-out of 2.16 um for the rows.
+The four accumulator banks stand in one row in the middle of the centre
+section, as two face-to-face pairs (MY and R0), at x = 212.3, 241.4, 271.1 and
+301.1 um, centred on the core's height and within 1.5 um of the die's midpoint.
+The gaps of 20.8 to 21.6 um are at least the 19.98 um that an accumulator needs.
+The bank abstract leaves an unblocked M4 strip beside its pins, with its own
+supply stripes in it. Each bank therefore takes the nearest site where its pin
+edge lies 0.018 to 0.020 um inside an M5 track and at least 1 um from every M5
+strap, because banks placed otherwise left 793 router markers along their pin
+edges in the first full pass. The gather unit and apply unit sit around the
+banks, the ingress and bin select next to the north pins, and the spill and
+refill ports next to the south pins. The macros have a keep-out of 2.16 um for
+the rows.
 
 Pins
 ~~~~
@@ -711,12 +719,12 @@ Pins
    * - North
      - ``clk``, ``rst_n``, ``edge_*``, ``rank_*``
      - 397
-     - over the centre section less 5 um at each end (222.8 um) on M5 and M7,
-       1.12 um apart on each layer, ``clk`` at the midpoint of the edge
+     - over the centre section less 5 um at each end (125.5 um) on M5 and M7,
+       0.63 um apart on each layer, ``clk`` at the midpoint of the edge
    * - South
      - ``spill_*``, ``refill_req_*``, ``refill_*``
      - 606
-     - over the same 222.8 um on M5 and M7, 0.74 um apart on each layer
+     - over the same 125.5 um on M5 and M7, 0.41 um apart on each layer
    * - West
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 33
