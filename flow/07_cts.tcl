@@ -101,7 +101,7 @@ proc report_spread {title arrivals} {
 # Clock wires and cells
 set_wire_rc -clock -layer M5
 set root_cell BUFx12_ASAP7_75t_L
-set padding_cell BUFx4_ASAP7_75t_L
+set padding_cell BUFx2_ASAP7_75t_L
 set macro_cell BUFx12_ASAP7_75t_L
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set pad_count 0
@@ -122,8 +122,7 @@ puts "Clock: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
 
 # Balanced tree from the clock pin at the north midpoint
 # The tree builder balances the gated branches against the rest, which a tree of our own below hand-placed
-# taps did not: with a trunk along the central channel the far columns' gated registers came 385 ps late
-# at the slow corner, so padding the rest to them would have broken the 350 ps insertion limit.
+# taps did not. Alone, its tree spreads the registers over 16 ps at the slow corner, with 334 ps of insertion.
 clock_tree_synthesis -buf_list $clock_cells \
   -root_buf $root_cell \
   -max_skew 0
@@ -133,50 +132,70 @@ foreach corner $corners {
   report_spread "registers at $corner" [register_arrivals $corner]
 }
 
-# SRAM clock pins back on the register tree
-# Each macro gets its own buffer from the clock net near it whose arrival suits, padded until its pins are
-# about 27 ps ahead of the register mean at the fast corner, where the macros' 50 ps input hold binds.
-# The lead grows at the slow corner, so padding also goes on while a pin there is more than 50 ps ahead of
-# the latest register, to stay inside the 80 ps skew limit after routing.
+# SRAM trunk along the central channel
+# The SRAMs get a trunk of their own from one buffer on the clock port's net, beside the tree's root
+# buffer, so that the register tree gains a single pin. Branches taken off the tree's own nets loaded
+# its trunk by up to 30 fF, made the gated registers below 50 ps late at the slow corner, and still
+# arrived after the register mean.
+# Macro columns within 100 um share a node. Stretches between nodes are split evenly into at most
+# 110 um, since below that a buffer costs more delay than the wire it saves. Each macro's last buffer
+# stands at its clock pin, because the pin's load made a drop from the channel 55 ps long at the fast corner.
+set root [$block findInst clkbuf_0_clk]
+lassign [pin_centre [$root findITerm A]] root_x root_y
+set port_net [[$root findITerm A] getNet]
+set trunk_cell BUFx16f_ASAP7_75t_L
+set macro_root [add_clock_buffer clock_macro_root $macro_cell $root_x [expr {$root_y + 0.54}] $port_net {}]
+set group_span 100.0
+set stretch 110.0
+
+set columns {}
+foreach inst $macros {
+  set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+  lassign [pin_centre [lindex $pins 0]] x y
+  lappend columns [list $x $y $inst $pins]
+}
+
+set macro_pins {}
+set node_count 0
+foreach side {-1 1} {
+  set here [lmap column $columns {expr {($side < 0) == ([lindex $column 0] < $root_x) ? $column : [continue]}}]
+  set here [lsort -real -index 0 [lmap column $here {lreplace $column 0 0 [expr {$side * ([lindex $column 0] - $root_x)}]}]]
+  set net $macro_root
+  set reached 0.0
+  while {[llength $here]} {
+    set first [lindex $here 0 0]
+    set group [lmap column $here {expr {[lindex $column 0] <= $first + $group_span ? $column : [continue]}}]
+    set here [lrange $here [llength $group] end]
+    set node [expr {($first + [lindex $group end 0]) / 2}]
+    set count [expr {max(1, int(ceil(($node - $reached) / $stretch)))}]
+    for {set i 1} {$i <= $count} {incr i} {
+      set net [add_clock_buffer clock_macro_node_[incr node_count] $trunk_cell \
+        [expr {$root_x + $side * ($reached + ($node - $reached) * $i / $count)}] $root_y $net {}]
+    }
+    set reached $node
+    foreach column $group {
+      lassign $column offset y inst pins
+      set name clock_macro_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+      add_clock_buffer $name $macro_cell [expr {$root_x + $side * $offset}] $y $net $pins
+      lappend macro_pins [iterm_name [lindex $pins 0]]
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Padding of the SRAM branches
+# Each branch is padded until its pins are about 27 ps ahead of the register mean at the fast corner,
+# where the macros' 50 ps input hold binds. The trunk has more wire than the register tree, so the
+# lead grows at the slow corner, and padding also goes on while a pin there is more than 55 ps ahead
+# of the latest register. Routing has made the latest registers up to 34 ps later than estimated here,
+# and the rest of the 80 ps skew limit is kept for that.
 set macro_lead 27.0
-set slow_spread 50.0
+set slow_spread 55.0
 set fast_mean [mean [dict values [register_arrivals fast]]]
 set slow_latest [tcl::mathfunc::max {*}[dict values [register_arrivals slow]]]
 set target [expr {$fast_mean - $macro_lead}]
 
-# Outputs of the tree's buffers, with their place and arrival at the fast corner
-set sources {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  lassign [pin_centre $output] x y
-  set arrival [clock_arrival [iterm_name $output] fast]
-  if {$arrival ne ""} {
-    lappend sources [list [$output getNet] $x $y $arrival]
-  }
-}
-
-# The nearest source that still leaves room for the macro's buffer, the later one of two at like distance
-set macro_pins {}
-foreach inst $macros {
-  set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
-  lassign [pin_centre [lindex $pins 0]] x y
-  set best {}
-  foreach source $sources {
-    lassign $source net source_x source_y arrival
-    if {$arrival > $target - 30.0} continue
-    set cost [expr {abs($source_x - $x) + abs($source_y - $y) - $arrival}]
-    if {$best eq "" || $cost < [lindex $best 1]} {
-      set best [list $net $cost]
-    }
-  }
-  set net [lindex $best 0]
-  set name clock_macro_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  add_clock_buffer $name $macro_cell $x $y $net $pins
-  lappend macro_pins [iterm_name [lindex $pins 0]]
-}
-detailed_placement
-estimate_parasitics -placement
 set step 8.0
 set padded_before {}
 for {set round 0} {$round < 20} {incr round} {
@@ -199,6 +218,9 @@ for {set round 0} {$round < 20} {incr round} {
 puts [format "Clock: SRAM clock pins padded in steps of %.1f ps, register mean %.1f ps at fast, latest register %.1f ps at slow" $step $fast_mean $slow_latest]
 foreach pin $macro_pins {
   puts [format "  %-48s %7.1f fast %7.1f slow" $pin [clock_arrival $pin fast] [clock_arrival $pin slow]]
+}
+foreach corner $corners {
+  report_spread "registers at $corner with the SRAMs hung on" [register_arrivals $corner]
 }
 
 # Repair removes buffers placed by hand unless they are held. The tree's own cells and the clock gates
