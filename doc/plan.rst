@@ -814,60 +814,38 @@ staging groups.
 Clock tree
 ----------
 
-The root buffer stands under the ``clk`` pin at the north midpoint. One drop
-takes the clock down to the central channel, and a trunk of BUFx12 buffers runs
-east and west along it in segments of at most 80 um, to a node at each column's
-pin channel and one at the centre (four nodes for 12 bins). Each node drives
-three taps: one for the registers, one for the clock gates and one for the
-registers that capture input ports. The leaves are built under each tap and
-behind each clock gate. Each group of registers under a tap or a gate is then
-balanced against the latest group by buffers in front of its tap or gate, so
-that gated and free registers arrive together. Port capture registers are
-balanced 20 ps ahead of the rest (see Hold budget).
+The register tree is built by the tree builder from the ``clk`` pin at the
+north midpoint, with BUFx4 to BUFx12 buffers and the clock wires estimated on
+M5. It has about 800 buffers, most of them leaves, and is 6 to 7 levels deep.
+The builder balances the branches behind the 153 clock gates against the free
+ones. Before the SRAMs are added, the registers arrive within 16 ps of each
+other at SS, 318 to 334 ps after the clock pin.
 
-Insertion
-~~~~~~~~~
-
-All groups are padded up to the latest one, which is a group behind a clock gate
-at an outer column. That group sets the insertion delay of the whole tree.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Part, at SS
-     - ps
-   * - Root buffer and the 51 um drop to the channel
-     - 35
-   * - Centre node, driving both trunks and the centre taps
-     - 40
-   * - Trunk to the outer node, 213 um in three segments
-     - 115
-   * - Tap buffer
-     - 30
-   * - Leaf buffer
-     - 35
-   * - Clock gate
-     - 40
-   * - Leaf buffer behind the gate
-     - 45
-   * - Total
-     - 340
-
-That leaves 10 ps under the 350 ps limit, so the tree has no level to spare. If
-the built tree is over, the trunk moves up to M7, whose resistance is two thirds
-of M5's, and the clock gates go straight onto their tap. The same tree is about
-190 ps at FF, where a BUFx12 takes under 60% of its delay at SS.
+We first built the tree that this plan drew: a trunk of BUFx12 buffers along
+the central channel with taps at the columns and the centre. It reached the far
+column taps at 170 to 194 ps at SS and the gated staging registers of the far
+columns at about 385 ps. Padding every other group up to them would break the
+350 ps insertion limit, so the builder's tree is kept for the registers.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The SRAM clock pins are taken off the clock net before the tree is built, to
-keep the tree builder from giving them a separate tree. After the register tree is
-balanced, each macro gets a buffer from its column's node and is padded
-until its clock pin is about 27 ps ahead of the mean register arrival at FF. The
-macros ask 50 ps of hold on each input at all corners, which the early clock
-pays for (design review, DR-10):
+The SRAM clock pins are taken off the clock net before the tree is built. They
+get a trunk of their own, which starts at one BUFx12 on the clock port's net
+beside the root buffer, so the register tree gains a single pin (about 4 ps
+later everywhere). The trunk runs east and west along the central channel with
+BUFx16f nodes. Macro columns within 100 um of each other share a node, and the
+stretch up to a node is split evenly into pieces of at most 110 um. Each macro
+has a BUFx12 at its clock pin, driven from its node.
+
+In the first full pass each macro's buffer hung on a trunk net of the register
+tree instead. Its wire loaded that net by up to 30 fF and made the gated
+staging registers below it 50 ps late at SS, which gave 90 ps of skew and
+369 ps of insertion.
+
+Each SRAM branch is padded with BUFx2 cells until its pin is about 27 ps ahead
+of the register mean at FF, where the macros' 50 ps input hold binds (design
+review, DR-10):
 
 .. list-table::
    :header-rows: 1
@@ -888,20 +866,60 @@ pays for (design review, DR-10):
    * - Slack, 43 + 5 - 8 + 27 - 60
      - 7
 
-From SRAM to flop, the read data leaves 218 x 0.9 = 196 ps after a clock that is
-27 ps early. Hold there keeps about 135 ps against the latest flop. The
-gather read gains the same 25 to 30 ps.
+The SRAM trunk holds more wire than the register tree, so at SS the SRAMs are
+further ahead. Padding therefore also stops while a pin is more than 55 ps
+ahead of the latest register at SS, which keeps 25 ps of the 80 ps skew limit
+for what routing changes. The SS bound binds first, so after routing the SRAMs
+lead the mean by only 1.5 to 12.6 ps at FF, and hold repair adds delay cells
+at the macro inputs for the rest. From SRAM to flop, the read data leaves
+218 x 0.9 = 196 ps after the SRAM clock, which keeps about 150 ps of hold.
 
 Skew
 ~~~~
 
 Skew is at most 80 ps across all flops and SRAM clock pins, with each macro's
-internal clock latency from its Liberty view (zero in these views). The lead of
-an SRAM pin grows at SS, where the tree is slower, and its padding also goes
-on until no SRAM pin is more than 60 ps ahead of the latest register at SS. The
-remaining 20 ps are kept for what routing changes. The arrival of each macro is
-reported against the minimum, mean and maximum of the flop arrivals at each
-corner.
+internal clock latency from its Liberty view (zero in these views). Our own
+script reports it at each corner and mode, with the arrival of each macro
+against the minimum, mean and maximum of the flop arrivals. Port capture
+registers are not treated apart from the rest: after routing they lie within
+22 ps of the register mean at every corner, inside the sign-off window of
+30 ps. The figures of the trial route with this tree (run clock-trunk in the
+runs) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - After routing, ps
+     - SS
+     - FF
+     - TT
+     - Limit
+   * - Skew, registers and SRAM pins
+     - 56.6
+     - 29.2
+     -
+     - 80
+   * - Insertion delay
+     - 333.4
+     - 192.4
+     -
+     - 350 at SS
+   * - SRAM pins ahead of the register mean
+     - 12.0 to 28.2
+     - 1.5 to 12.6
+     -
+     - about 27 at FF
+   * - Port capture registers from the mean
+     - -9.7 to 21.4
+     - -3.3 to 8.7
+     - -5.5 to 12.5
+     - 30
+   * - Largest slew at a clock pin
+     - 50.6
+     - 29.1
+     - 36.5
+     - 60 at TT
 
 Hold budget
 -----------
@@ -944,9 +962,11 @@ delay, 6 HB4xp67 (30 ps and 0.10 um2 each at FF) or 0.61 um2 a port, and 550
 ports would take 340 um2, half the cap. With BUFx2 cells (13 ps, 0.073 um2) it
 would be 14 a port and 560 um2, four fifths of the cap. Sign-off counts
 port budgets from the mean register arrival instead, and holds port registers
-to within 62.5 ps of it. The port capture registers are balanced 20 ps ahead of
-the mean, which more than pays for the uncertainty and the hold time less the
-input path, and delay cells take whatever is left. The insertion delay at FF is
+to within 62.5 ps of it in func mode. What is left per port is the hold
+uncertainty, the capture flop's hold time and its lateness against the mean,
+less the input buffer and wire, about 15 ps or one delay cell. The tree leaves
+the port capture registers within 22 ps of the mean at every corner, and delay
+cells take whatever is left. The insertion delay at FF is
 kept low as well, because the edge fetch unit and the router see the tile from
 its clock pin. The share is measured by the hold-buffer share script after the
 tree and after routing, and the figures are recorded in runs.
