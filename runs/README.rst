@@ -49,3 +49,23 @@ run that decided something stands beside this table.
      - 793
      - 10,941
      - First full pass
+   * - floorplan-balance
+     - 921cd08
+     - ECO (trial folder)
+     - +26.4
+     - 0
+     - +3.2
+     - 309 tracks at first routing, 304 after repair
+     - 0
+     - 30,922 with macros
+     - Bank pin edges and a balanced floorplan
+   * - clock-trunk
+     - 921cd08
+     - final database (trial folder)
+     - +25.0
+     - 0
+     - +2.9
+     -
+     -
+     -
+     - Clock trunk for the SRAMs
