@@ -94,8 +94,8 @@ unit-scatter-%:
 	$(call run_sim,-I . -f tests/scatter/bin_side.f,bin_side_tb,+test=$* +seed=1,$(UNIT)/scatter_$*.log)
 
 # Picture for the README
-picture: $(FLOW)/06_place_repair.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/06_place_repair.def PICTURE_PNG=doc/layout.png \
+picture: $(FLOW)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=doc/layout.png \
 		openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW)/logs/picture.log 2>&1
 
 clean:

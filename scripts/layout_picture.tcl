@@ -1,4 +1,4 @@
-# Picture of a layout from its DEF, for the README: macros, pins and the placement density
+# Picture of a layout from its DEF, for the README: macros, cells, pins and the clock wires
 source flow/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -8,7 +8,7 @@ read_def $::env(PICTURE_DEF)
 
 save_image -width 1000 \
     -display_option {Nets/Power false} \
+    -display_option {Nets/Signal false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \
-    -display_option {{Heat Maps/Placement Density} true} \
     $::env(PICTURE_PNG)
