@@ -14,9 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   rails, M1 and M2 together 28 ohm/um, 2.3 uA/um, M5 every 5.4 um:   0.2 mV
 #   M5 0.12 um wide, 3.9 ohm/um, 46 uA/um, M8 every 10.8 um:           2.6 mV
 #   M8 1.6 um wide, 0.2 ohm/um, 93 uA/um, M9 every 10.8 um:             0.3 mV
-#   via stacks, 20 ohm from a rail to M5 and 2 ohm from M5 to M8:       1.3 mV
-# That is about 4.4 mV. At twice the pitch, M5 alone would drop over 10 mV, which is why M5
-# runs at 5.4 um.
+#   via stacks, 20 ohm from a rail to M5 and 3.5 ohm from M5 to M8:     2.0 mV
+# That is about 5.1 mV. A stack from M5 to M8 has 8 cuts of 28 ohm each (V5, V6 and V7 in
+# series). At twice the pitch, M5 alone would drop over 10 mV, which is why M5 runs at 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -30,7 +30,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east-west, so the mesh joins M5 where it crosses M8, with M6 and M7 as pads
 # of the stack. M7 carries no strap. The cut pitches keep V6 and V8 at the deck's spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Each stack is held to 8 rows (0.6 um). A stack as tall as the M8 strap gives M6 pads over the
+# deck's 0.64 um height limit, and its V7 array, one row longer than the V6 array, overhangs the M7 pad.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' M4 supply stripes run across the M5 straps
