@@ -982,7 +982,10 @@ M5 straight to M8 where they cross, and the M8 straps lie in the gaps between M6
 pairs to leave room for the stacks' M6 pads. The bin buffers' supply pins are
 horizontal M4 stripes, 62 of each net, which the M5 straps cross and join with
 V4 cuts. Cut pitches of 0.078 um (M5 to M8) and 0.114 um (M8 to M9) keep the
-stacked vias at the deck's spacing.
+stacked vias at the deck's spacing. Each stack from M5 to M8 is limited to 8
+rows of cuts (0.6 um). A stack that fills the whole crossing with the 1.6 um M8
+strap has M6 pads 1.536 um tall, over the deck's 0.64 um, and its V7 end cuts
+are not enclosed by M7; the first full sign-off found 437 and 86 such markers.
 
 The drop limit is 3% of 0.7 V, or 21 mV on each rail, with 3 mW on each bin
 buffer and 2 mW on each bank, 44 mW in all. A bin buffer draws 2.8 uA/um2. The
@@ -1014,10 +1017,10 @@ uses for ASAP7.
      - 3.9 Ohm/um, 46 uA/um
      - 2P
      - 2.61 mV
-   * - Stack from M5 to M8 (28 Ohm a cut, 20 cuts), 0.5 mA
+   * - Stack from M5 to M8 (28 Ohm a cut, 8 cuts), 0.5 mA
      -
      -
-     - 0.71 mV
+     - 1.76 mV
    * - M8 strap, 1.6 um wide
      - 0.25 Ohm/um, 93 uA/um
      - 2P
@@ -1029,12 +1032,12 @@ uses for ASAP7.
    * - Total
      -
      -
-     - 5.4 mV
+     - 6.5 mV
 
 The M5 term grows with the cube of P, since both its current and the square of
 its feed distance grow with P. At P = 10.8 um it alone would be 21 mV, the whole
 limit, and the total about 31 mV, so the grid uses P = 5.4 um, with M8 and M9 at
-10.8 um. That keeps the estimate at a quarter of the limit for about 6% of
+10.8 um. That keeps the estimate under a third of the limit for about 6% of
 the M5 tracks and 12% of the M6 tracks. The chip's grid adds its drop above
 the M9 pins, and the 3% is this level's share.
 
