@@ -66,7 +66,7 @@ early: $(FLOW)/06_place_repair.odb
 	$(SIGNOFF) --early $(FLOW)/06_place_repair.def
 
 # Continuous integration: the RTL checks of sign-off, then the layout to placement with its own checks
-CI_SIGNOFF_CHECKS = lock,design,bench
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 # The test command: every landing check, with a count of passed and failed steps
 check:
 	scripts/ci_steps.sh

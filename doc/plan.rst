@@ -612,8 +612,8 @@ count of 4 modulo 8, because the macros' M4 pins are on tracks only when the
 south core edge lies half a track past a 0.048 um step and the north edge on
 one. The plan's estimate of the standard cells gives the first column below.
 The floorplan script takes the synthesized netlist's area instead, which gives
-the second column for the trial netlist. The outline is frozen with the netlist
-at RTL freeze, and its figures then replace both.
+the second column for the netlist of the frozen RTL. The RTL was frozen at
+commit 921cd08, and the outline with it.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +621,7 @@ at RTL freeze, and its figures then replace both.
 
    * - Item
      - Plan estimate
-     - Trial netlist
+     - Frozen netlist
    * - Bin buffers, 12 x 33.25 x 46.8 um
      - 18,673 um2
      - 18,673 um2
@@ -630,22 +630,21 @@ at RTL freeze, and its figures then replace both.
      - 1,124 um2
    * - Standard cells
      - 7,000 um2 (50,000 at about 0.14 um2)
-     - 8,697 um2 (57,983 cells)
+     - 8,669 um2 (59,063 cells)
    * - Core area, the sum over 0.52
      - 51,530 um2
-     - 54,800 um2
+     - 54,743 um2
    * - Core height, sqrt(area / 5) rounded to rows of 0.27 um
      - 102.6 um (380 rows)
      - 104.76 um (388 rows)
    * - Core width, area over height
      - 502.3 um
-     - 523.10 um
+     - 522.56 um
    * - Die, with a margin of 1.08 um on each side
      - 504.5 x 104.8 um
-     - 525.26 x 106.92 um
+     - 524.72 x 106.92 um
 
-The rest of this section uses the trial outline, which is the one the layout has
-now.
+The rest of this section uses the frozen outline.
 
 Macros
 ~~~~~~
@@ -1185,7 +1184,8 @@ All runs also check that ``edge_ready`` stays low from the accepted
        coverage, mutants
      - the sign-off command
 
-CI runs the bench on the RTL (with mutants, and coverage from RTL freeze), the
+CI runs the bench on the RTL (with mutants, and coverage from RTL freeze at
+commit 921cd08), the
 flow through global placement, the equivalence of that netlist with the RTL, the
 early sign-off on the placed design and the floorplan check. ``make signoff``
 runs the whole sign-off and the scripts above from a clean checkout.

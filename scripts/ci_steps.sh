@@ -33,7 +33,7 @@ step() {
 # Function checks run beside the flow, which needs no bench
 python3 tests/model/test_model.py > build/ci/model.log 2>&1 &
 model_job=$!
-signoff run signoff/pinto_gas.toml --only lock,design,bench,mutants --out build/signoff/ci-function \
+signoff run signoff/pinto_gas.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
     > build/ci/function.log 2>&1 &
 function_job=$!
 
