@@ -53,7 +53,9 @@
       "+test=reset_keep +seed=7",
       "+test=reset_channel +seed=8",
       "+test=flush_spill +seed=9",
-      "+test=arithmetic +seed=10"
+      "+test=arithmetic +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

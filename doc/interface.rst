@@ -303,7 +303,7 @@ Where requests meet
      - Outcome
    * - Two contributions to one vertex, in one beat or in consecutive beats
      - Added in arrival order, without stall. Repeats at any distance give the same rank as the reference model.
-   * - Two contributions to the two halves of one accumulator word (local indices 2k and 2k + 4 share a word)
+   * - Two contributions to the two halves of one accumulator word (local indices 8m + r and 8m + r + 4, with r from 0 to 3, share a word)
      - Both are kept; each write changes only its own half.
    * - Several pairs of one word for one accumulator bank
      - Added in slot order, one a cycle. Ranks are unchanged; only the gather rate falls.
