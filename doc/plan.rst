@@ -1189,3 +1189,23 @@ commit 921cd08), the
 flow through global placement, the equivalence of that netlist with the RTL, the
 early sign-off on the placed design and the floorplan check. ``make signoff``
 runs the whole sign-off and the scripts above from a clean checkout.
+
+Known gaps
+~~~~~~~~~~
+
+* The bench sees the gather only through the refill stream, so the gather rate
+  is the pairs of each bin's refill words over the cycles from its first to its
+  last refill beat, summed over the bins. Resident words are not in the figure.
+* Three mutants survive the bench. The half select of bank 0's write mask is
+  made redundant by whole-word forwarding: every write carries both halves as
+  they are, so a whole-word write changes nothing. A term of bank 3's clock-gate
+  enable stuck at 1 only keeps the gate open. A change to the copy of
+  ``refill_req_valid`` in the refill port is not told apart by any run; we have
+  not shown that it is equivalent.
+* The stop-mark worst case of ``flush_spill`` is reached through the present
+  timing of the RTL; a change of that timing can stop the run from reaching it.
+* No run reaches the spill-index bound of DR-9 (16 million words), the rank
+  rate of one a cycle is not checked, and ``scan_out`` is checked only by the
+  shift simulation of the final netlist.
+* The protocol models were written beside the RTL, not before it, and the bin
+  manager model mirrors that RTL, so it must follow when the RTL changes.
