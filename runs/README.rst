@@ -69,3 +69,13 @@ run that decided something stands beside this table.
      -
      -
      - Clock trunk for the SRAMs
+   * - final (signoff-3, signoff-4)
+     - 921cd08, flow of 30fad53
+     - GDS, views, full sign-off
+     - +7.3 (sign-off, extracted)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 309 tracks at first routing, none left after repair
+     - 0
+     - 11,050
+     - Final layout and full sign-off
