@@ -2,12 +2,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 read_db $results/05_scan_stitch.odb
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib [concat $corner_libs($corner) $repair_libs($corner)] {
-        read_liberty -corner $corner $lib
-    }
-}
+read_corner_libraries
 read_flow_sdc
 source $platform/setRC.tcl
 set_dont_use $place_dont_use

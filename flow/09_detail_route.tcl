@@ -3,12 +3,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [concat $corner_libs($corner) $repair_libs($corner)] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_libraries
 read_db $results/08_global_route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc

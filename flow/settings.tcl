@@ -45,6 +45,16 @@ set repair_libs(slow) [cell_libs SL SS]
 set repair_libs(fast) [cell_libs SL FF]
 set max_slvt_share 0.28
 
+# Liberty of every layout corner, with SLVT for repair
+proc read_corner_libraries {} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach lib [concat $::corner_libs($corner) $::repair_libs($corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 # Constraints
 set flow_sdc constraints/flow.sdc
 
