@@ -38,7 +38,7 @@ Hand-off views
      - ASAP7 has one set of RC rules, so both files hold the same values
    * - Constraints
      - ``func.sdc``, ``shift.sdc``, ``ports.sdc``
-     - in ps and fF; they source the sign-off command's helper for the port
+     - in ps and fF; they source the sign-off command's SDC procedures for the port
        budgets, which a chip flow must replace with its own clock reference
 
 Outline and pins
