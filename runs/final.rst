@@ -69,4 +69,8 @@ here, short of the planned 27 ps; hold repair covers it within the 10% cap.
 
 Not checked: the DRC deck ran on a sample of 117 of 583 windows, as the
 command does for a die this size; the SRAMs have typical views only, so paths
-through them and the power and drop figures are estimates.
+through them and the power and drop figures are estimates. The rtl check
+proved all but 60 of 42,589 compare points; those 60, in the apply unit's
+multiplier, rest on 20,000 random cycles. Equivalence and gate simulation ran
+with ``scan_en`` at 0, and the scan outputs were not compared there; the shift
+simulation of our own covers them.
