@@ -6,7 +6,10 @@ clock trunk and the 8-row grid stacks was built by ``make final gds views``
 (flow of commit 30fad53). A clean clone of that commit rebuilt the same final
 DEF byte for byte in 2 minutes 16 seconds. The sign-off command then ran whole
 twice on it: signoff-3, which failed only ``record`` for want of a recorded row,
-and signoff-4 with ``--record``, which wrote runs/signoff.csv.
+and signoff-4 with ``--record``, which wrote runs/signoff.csv. Then ``make
+signoff`` ran end to end on the same layout: the sign-off command ended
+``SIGNOFF PASS pinto_gas: 29 passed`` (record now included), and every one of
+our own checks passed, with exit 0.
 
 ::
 
