@@ -611,9 +611,14 @@ over the core) and an aspect ratio of 5:1. The core height is rounded to a row
 count of 4 modulo 8, because the macros' M4 pins are on tracks only when the
 south core edge lies half a track past a 0.048 um step and the north edge on
 one. The plan's estimate of the standard cells gives the first column below.
-The floorplan script takes the synthesized netlist's area instead, which gives
-the second column for the netlist of the frozen RTL. The RTL was frozen at
-commit 921cd08, and the outline with it.
+The synthesized netlist's area gives the second column for the netlist of the
+frozen RTL. The RTL was frozen at commit 921cd08, and the outline with it. The
+flow settings now hold that outline as fixed figures (a core of 522.558 um, or
+9,677 sites, by 388 rows), so a later synthesis change cannot move it. The
+floorplan check holds every layout to exactly this outline and reports its
+utilization against the 52% target, both for the synthesized netlist and for
+the placed cells (56.1% in the final layout, after scan, the clock tree and
+repair).
 
 .. list-table::
    :header-rows: 1

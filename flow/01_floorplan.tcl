@@ -36,14 +36,8 @@ proc snap {value grid} {
     expr {ceil($value / $grid - 1e-9) * $grid}
 }
 
-# Core at the target utilization and aspect ratio. The macros' M4 pins sit on tracks only if the
-# south core edge lies 0.024 um past a 0.048 um step and the north edge on one, which holds for
-# a margin of 4 rows and a row count of 4 modulo 8.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
-set rows [expr {8 * round(($rows - 4) / 8.0) + 4}]
-set core_height [expr {$rows * $row_height}]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+# Frozen outline
+set core_height [expr {$core_rows * $row_height}]
 set core_lx $die_margin
 set core_ly $die_margin
 set core_ux [expr {$core_lx + $core_width}]
@@ -52,9 +46,9 @@ set die_ux [expr {$core_ux + $die_margin}]
 set die_uy [expr {$core_uy + $die_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_ux $die_uy] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
-puts [format "Floorplan: standard cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows), utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height $rows \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Floorplan: standard cells %.0f um2, macros %.0f um2, core %.3f x %.2f um (%d rows), utilization %.1f%% (target %.0f%%)" \
+    $cell_area $macro_area $core_width $core_height $core_rows \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}]]
 
 source $platform/openRoad/make_tracks.tcl
 

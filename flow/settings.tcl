@@ -88,6 +88,11 @@ set site_width 0.054
 set utilization 0.52
 set aspect_ratio 5.0
 set die_margin 1.08
+
+# Outline frozen with the RTL. The plan's floorplan section derives it from the frozen netlist at
+# 52% utilization and 5:1, with a row count of 4 modulo 8 for the macros' pin tracks.
+set core_width 522.558
+set core_rows 388
 set macro_halo 2.16
 
 # A column's pin channel takes its four staging groups, about 1,100 um2 of cells at a third of

@@ -20,7 +20,19 @@ lassign [box_microns [$block getCoreArea]] core_lx core_ly core_ux core_uy
 lassign [box_microns [$block getDieArea]] die_lx die_ly die_ux die_uy
 set tolerance 0.01
 
-# Utilization of the synthesized netlist in the core
+# Frozen outline: core and die exactly as set, the die one margin larger all round
+set frozen_core [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_rows * $row_height}]]
+set frozen_die [list 0.0 0.0 [expr {$core_width + 2 * $die_margin}] [expr {$core_rows * $row_height + 2 * $die_margin}]]
+set off {}
+foreach name {core die} frozen [list $frozen_core $frozen_die] found [list [list $core_lx $core_ly $core_ux $core_uy] [list $die_lx $die_ly $die_ux $die_uy]] {
+    foreach want $frozen have $found {
+        if {abs($want - $have) > 0.0005} { lappend off "$name [format {%.3f %.3f %.3f %.3f} {*}$found]" ; break }
+    }
+}
+check frozen_outline [expr {![llength $off]}] [expr {[llength $off] ? "differs from the frozen outline: $off" : \
+    [format "die %.3f x %.3f um, core %.3f x %.3f um" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]}]
+
+# Utilization: the synthesized netlist in the core, as at the floorplan, and the cells of this layout
 set cell_area 0.0
 set macro_area 0.0
 set netlist [open $synth_netlist]
@@ -40,7 +52,19 @@ set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 check utilization [expr {$cell_area > 0 && abs($used - $utilization) < 0.005}] \
-    [format "%.1f%% of a %.1f x %.1f um core (target %.0f%%)" [expr {100 * $used}] $core_width $core_height [expr {100 * $utilization}]]
+    [format "%.1f%% of a %.1f x %.1f um core at the floorplan (target %.0f%%)" [expr {100 * $used}] $core_width $core_height [expr {100 * $utilization}]]
+
+# Fill, taps and the SRAMs' own area aside, every placed cell counts
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set layout_used [expr {$placed_area / ($core_width * $core_height)}]
+check layout_utilization [expr {$placed_area > 0}] \
+    [format "%.1f%% in [file tail $placed], %+.1f points over the %.0f%% target after scan, clock tree and repair" \
+        [expr {100 * $layout_used}] [expr {100 * ($layout_used - $utilization)}] [expr {100 * $utilization}]]
 set ratio [expr {$core_width / $core_height}]
 check aspect_ratio [expr {abs($ratio / $aspect_ratio - 1) < 0.05}] [format "%.2f (target %.1f)" $ratio $aspect_ratio]
 
