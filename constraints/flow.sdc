@@ -8,8 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# No case analysis on scan_en here. Held at 1 it would stop the clock at every gate in the timer,
-# leaving the gated registers without hold repair in shift.
+# No case analysis on scan_en here. In the circuit scan_en at 1 opens every clock gate, but the
+# timer passes no rising edge through a gate whose test enable is held at 1, so the registers behind
+# the gates would have no clock and their shift paths no hold repair. Left free, both the D and the
+# SI paths of every register are timed and repaired in one pass, and sign-off holds scan_en by mode.
 
 source [file join [file dirname [info script]] ports.sdc]
 
