@@ -975,6 +975,12 @@ kept low as well, because the edge fetch unit and the router see the tile from
 its clock pin. The share is measured by the hold-buffer share script after the
 tree and after routing, and the figures are recorded in runs.
 
+Hold is repaired twice, after the clock tree on placement estimates and in the
+ECO stage on the extracted routes, and not at global route. Parasitics from the
+global routes put the worst hold about 30 ps below what the extracted routes
+gave, and the delay cells that the difference asked for stayed on paths that
+setup needs (run hold-after-routing).
+
 Power grid
 ----------
 

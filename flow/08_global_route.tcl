@@ -26,9 +26,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5
-set_dont_use $place_dont_use
+
+# Hold waits for the extracted routes of the ECO stage. Parasitics from the global routes put 1,077
+# ends up to 55 ps short of hold where the extracted routes put 103 ends up to 24 ps short, and the
+# padding for the difference stayed on paths that setup needs.
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/08_congestion_repaired.rpt
 check_placement

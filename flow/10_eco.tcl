@@ -45,8 +45,9 @@ if {$misses} {
   repair_design
   repair_timing -setup -setup_margin 0
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  # A margin just under zero keeps the repair from padding ends that already meet hold.
-  repair_timing -hold -hold_margin -0.01
+  # Hold is repaired here for the first time since the clock tree, with 5 ps kept for the
+  # difference between this extraction and sign-off's.
+  repair_timing -hold -hold_margin 5
   set_dont_use $place_dont_use
 
   # Only new and resized cells move, so the rest of the routing stays where it is

@@ -79,3 +79,13 @@ run that decided something stands beside this table.
      - 0
      - 11,050
      - Final layout and full sign-off
+   * - hold-after-routing (full5)
+     - 921cd08, flow of this record's commit
+     - GDS, full sign-off (``record`` failed on the old recorded slack)
+     - +51.3 (sign-off, extracted)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 306 tracks on 303 gcell edges at the ECO's reroute, none short
+     - 0
+     - 10,923
+     - Hold repair after routing
