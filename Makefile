@@ -80,8 +80,9 @@ FP32_FILES = tests/fp32/fp32_tb.v rtl/fp32_add.v rtl/fp32_mul.v
 GATHER_FILES = tests/accumulator/accumulator_tb.v rtl/gather_unit.v rtl/accumulator.v rtl/apply_unit.v \
 	rtl/fp32_add.v rtl/fp32_mul.v rtl/clock_gate.v rtl/sram_128x64_1r1w.v models/fakeregfile_128x64.v \
 	models/ICGx1_ASAP7_75t_L.v
+SPILL_FILES = tests/spill/spill_index_tb.v rtl/bin_manager.v rtl/spill_port.v rtl/refill_port.v
 SCATTER_TESTS = lanes random partial pressure onebin empty reset
-unit: unit-datapath $(addprefix unit-scatter-,$(SCATTER_TESTS))
+unit: unit-datapath $(addprefix unit-scatter-,$(SCATTER_TESTS)) unit-spill unit-clock-gate
 
 unit-datapath:
 	@mkdir -p $(UNIT)
@@ -92,6 +93,18 @@ unit-datapath:
 unit-scatter-%:
 	@mkdir -p $(UNIT)
 	$(call run_sim,-I . -f tests/scatter/bin_side.f,bin_side_tb,+test=$* +seed=1,$(UNIT)/scatter_$*.log)
+
+unit-spill:
+	@mkdir -p $(UNIT)
+	$(call run_sim,$(SPILL_FILES),spill_index_tb,,$(UNIT)/spill_index.log)
+
+# The sign-off bench may not reach inside the design, so the banks' clock gates are checked
+# by binding a monitor into the top-level bench here
+unit-clock-gate:
+	@mkdir -p $(UNIT)
+	$(call run_sim,-f tests/clock_gate/files.f,pinto_gas_tb,+test=workload +seed=1,$(UNIT)/clock_gate.log)
+	@grep -q '^BENCH PASS' $(UNIT)/clock_gate.log && test `grep -c 'working cycles judged' $(UNIT)/clock_gate.log` -eq 4 \
+		|| { echo "clock gate check: no pass line, or not every bank judged"; exit 1; }
 
 # Picture for the README
 picture: $(FLOW)/final.def
