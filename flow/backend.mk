@@ -64,11 +64,11 @@ signoff-scripts: $(FINAL_FILES)
 	-@$(MAKE) --no-print-directory $(CLOCK_TABLES)
 	@status=0; \
 	for script in clock_skew macro_clock clock_slew; do \
-		tclsh scripts/$$script.tcl $(CHECKS) > $(CHECKS)/$$script.log 2>&1 || status=1; \
+		NETLIST=$(FLOW)/$(DESIGN).final.v tclsh scripts/$$script.tcl $(CHECKS) > $(CHECKS)/$$script.log 2>&1 || status=1; \
 		tail -1 $(CHECKS)/$$script.log; \
 	done; \
 	for script in hold_buffer_share slvt_share utilization; do \
-		DEF=$(FLOW)/final.def NETLIST=$(SYNTH_DIR)/$(DESIGN).v openroad -no_splash -exit scripts/$$script.tcl \
+		DEF=$(FLOW)/final.def NETLIST=$(SYNTH_DIR)/$(DESIGN).v CHECKS=$(CHECKS) openroad -no_splash -exit scripts/$$script.tcl \
 			> $(CHECKS)/$$script.log 2>&1 || status=1; \
 		tail -1 $(CHECKS)/$$script.log; \
 	done; \

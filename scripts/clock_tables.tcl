@@ -64,3 +64,33 @@ proc macro_latencies {libs} {
   }
   return $found
 }
+
+# Clock pins and timing arcs of each macro cell, read from its Liberty view:
+# cell -> {file clock_pins timing_types {type count ...}}
+proc macro_clock_views {libs} {
+  set found {}
+  foreach lib $libs {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)} $text -> cell]} {
+      error "$lib: no cell group"
+    }
+    set starts [regexp -all -indices -inline {\n\s*(?:pin|bus)\s*\(\s*"?[A-Za-z0-9_]+"?\s*\)} $text]
+    lappend starts [list [string length $text] [string length $text]]
+    set clock_pins {}
+    foreach start [lrange $starts 0 end-1] next [lrange $starts 1 end] {
+      set group [string range $text [lindex $start 0] [expr {[lindex $next 0] - 1}]]
+      regexp {(?:pin|bus)\s*\(\s*"?([A-Za-z0-9_]+)} $group -> pin
+      if {[regexp {\n\s*clock\s*:\s*true\s*;} $group]} {
+        lappend clock_pins $pin
+      }
+    }
+    set timing_types {}
+    foreach {match type} [regexp -all -inline {timing_type\s*:\s*"?([a-z_]+)} $text] {
+      dict incr timing_types $type
+    }
+    dict set found $cell [dict create file $lib clock_pins $clock_pins timing_types $timing_types]
+  }
+  return $found
+}
