@@ -45,35 +45,100 @@ Outline and pins
 ----------------
 
 The die is 524.72 x 106.92 um with the core inset by 1.08 um on every side.
-The edge fetch unit's streams, ``rst_n`` and ``clk`` are on the north edge,
-``clk`` at its midpoint; the spill and refill streams on the south edge; the
-scan ports on the west edge. North and south pins lie over the middle 125.5 um
-of their edges on M5 and M7. The block routes signals on M1 to M7 and leaves M8
-and M9 to the supply. Its VDD and VSS pins are the M9 straps, 1.6 um wide at a
-10.8 um pitch, which the chip's grid must reach.
+Every signal pin sits on the die edge. The north and south pins are grouped
+over the centre section, between the inner columns of bin buffers, and each
+stream alternates between two layers so that neighbouring pins need not share
+a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers (pins)
+     - Span along the edge (um)
+     - Closest pitch (um)
+   * - North
+     - ``edge_*``, ``rank_*``, ``rst_n``, ``clk``
+     - 397
+     - M5 (240), M7 (157)
+     - x = 213.9 to 320.6
+     - 0.096 on M5, 0.128 on M7
+   * - South
+     - ``spill_*``, ``refill_*``
+     - 606
+     - M5 (361), M7 (245)
+     - x = 199.7 to 325.1
+     - 0.096 on M5, 0.128 on M7
+   * - West
+     - ``scan_*``
+     - 33
+     - M4 (21), M6 (12)
+     - y = 50.1 to 56.8
+     - 0.096 on M4, 0.128 on M6
+
+``clk`` is on M5 at x = 262.38 um, the north edge's midpoint. The block routes
+signals on M2 to M7 and leaves M8 and M9 to the supply. Its VDD and VSS pins
+are the M9 straps, 1.6 um wide at a 10.8 um pitch, which the chip's grid must
+reach.
 
 Clock and timing
 ----------------
 
 There is one clock, ``clk``, at 1.25 ns in functional mode and 10 ns in scan
-shift, with no asynchronous domain. Port budgets count from the mean clock
-arrival at the block's registers: north inputs and outputs 500 ps, south
-650 ps, with a minimum of 0 ps. The insertion delay from the clock pin is at
-most 350 ps at SS (325 ps measured) and about 190 ps at FF, so the chip's tree
-must balance the block's clock pin against its own registers by that amount.
-The ready inputs (``rank_ready``, ``spill_ready``, ``refill_req_ready``) load
-their output registers in the same cycle and use most of their budget; they
+shift, with no asynchronous domain. The chip's tree must deliver the clock pin
+early enough that the block's registers, which lie at the insertion delays
+below, line up with the chip's own registers. The figures are from the final
+layout's clock tables (SS and FF) and from sign-off (TT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - SS
+     - 285.7
+     - 305.2
+     - 325.3
+   * - TT
+     -
+     - 225.2
+     -
+   * - FF
+     - 163.5
+     - 177.9
+     - 199.1
+
+Skew at the registers is 37 ps as sign-off measures it, and 75 ps over the
+registers and the SRAM clock pins together, where the SRAMs are clocked 17 to
+54 ps ahead of the register mean by design (their 50 ps input hold). The chip
+should balance its tree to the mean insertion delay, since the port budgets
+count from it.
+
+Port budgets count from the mean clock arrival at the block's registers:
+north inputs and outputs 500 ps, south 650 ps, with a minimum of 0 ps. Seen
+from the clock pin, an input must therefore arrive by 500 ps plus the mean
+insertion delay of the corner, and an output is valid by the same sum. The
+ready inputs (``rank_ready``, ``spill_ready``, ``refill_req_ready``) load
+their output registers in the same cycle and use most of their budget. They
 must come straight from a register on the other side.
 
 Reset and the router
 --------------------
 
-``rst_n`` is synchronous and must be low for at least 16 cycles. The same reset
-must also clear the memory router's channel for this tile, before
-``refill_ready`` rises again, because the tile's tag check alone cannot tell
-an old answer that carries the expected bin and index from a new one. A bin
-may spill at most 2^24 words (2^26 pairs) in one pass; a slice that sends more
-to one bin gets wrong ranks, so the driver must split such a pass.
+``rst_n`` is synchronous and must be held low for at least 16 cycles. Within
+four cycles of the first low sample every valid and ready output is low, and
+after ``rst_n`` rises ``edge_ready`` and ``refill_ready`` return within 8
+cycles. The same reset must also clear the memory router's channel for this
+tile before ``refill_ready`` rises again, because the tile's tag check alone
+cannot tell an old answer that carries the expected bin and index from a new
+one. A bin may spill at most 2^24 words (2^26 pairs) in one pass. The spill
+index runs from 0 to 2^24 - 1 and the request carries the 25-bit count, so
+exactly 2^24 words still work (unit bench ``unit-spill``), but a slice that
+sends more to one bin gets wrong ranks, and the driver must split such a pass.
 
 Test
 ----
@@ -81,15 +146,30 @@ Test
 Scan has sixteen chains of 799 or 800 flops from ``scan_in[i]`` to
 ``scan_out[i]``, shifted at 100 MHz with ``scan_en`` high, which also opens
 every clock gate. ASAP7's scan flop has only an inverted output, so each chain
-inverts at every stage; the pattern at ``scan_out`` is the one at ``scan_in``
+inverts at every stage. The pattern at ``scan_out`` is the one at ``scan_in``
 after the chain length, inverted when the length is odd. The SRAMs are not on
-the chains.
+the chains. In functional mode ``scan_en`` must be held low, and the scan
+ports then have the north edge's 500 ps budgets.
 
 Power
 -----
 
-The workload of the testbench draws about 104 mW at the typical corner, of
-which the SRAMs take most (their power comes from the limits, 3 mW for each
-bin buffer and 2 mW for each bank, since their views give none). The static
-drop inside the block is about 1.3% of the supply on each rail against its 3%
-share; the chip's grid adds its own drop above the M9 pins.
+The workload of the testbench draws 104 mW at the typical corner, which is
+about 149 mA on each rail at 0.7 V. The SRAMs take 89 mW of it. Their views
+give no power, so their figures come from the specification's 3 mW for each
+bin buffer and 2 mW for each bank. The grid runs from the M1 rails through M5
+and M6 straps to the M8 and M9 mesh, and the M9 straps are the only supply
+pins. The static drop inside the block, with every M9 strap fed, is 1.26% of
+the supply (8.9 mV) on the worse rail, against the 3% share given to the
+block. The chip's grid and bumps add their own drop above the M9 pins.
+
+Estimates
+---------
+
+The SRAMs have typical timing views only. Sign-off uses them at every corner
+with a 10% derate, twice the standard cells' 5%, so every path into or out of
+an SRAM is an estimate: the bin buffers' read data, their write data and
+addresses, and the banks' ports. The same holds for their power, which is the
+specification's figure rather than a characterised one, and for their clock
+pins, whose views carry no internal latency, so the pin arrival is taken as
+the array's clock.
