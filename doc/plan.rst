@@ -925,6 +925,17 @@ runs) are:
      - 36.5
      - 60 at TT
 
+The macros' Liberty views have no clock tree path arc, so each SRAM clock pin's
+arrival is taken as its array's clock. Our own macro clock script lists every
+SRAM clock pin of the final netlist, a bank's read and write clocks apart, in
+both modes at SS and FF, and fails where a pin has no arrival. In the final
+layout (commit ae74c5f, run full5) every SRAM clock pin leads the register mean
+by 16.9 to 28.1 ps at FF and by 21.0 to 55.2 ps at SS, on means of 177.9 ps and
+305.2 ps. Four pins reach the planned 27 ps at FF and ``g_bin[7]`` is the
+shortest at 16.9 ps. The largest lead on the latest register is 75.3 ps
+(``g_bin[10]`` at SS), inside the 80 ps limit. A bank's read and write clocks
+share one buffer and arrive within 0.6 ps of each other (run macro-clock).
+
 Hold budget
 -----------
 
@@ -980,6 +991,48 @@ ECO stage on the extracted routes, and not at global route. Parasitics from the
 global routes put the worst hold about 30 ps below what the extracted routes
 gave, and the delay cells that the difference asked for stayed on paths that
 setup needs (run hold-after-routing).
+
+The final layout has 7,462 hold buffers, 538.9 um2 or 4.93% of the
+standard-cell area, under the 10% cap but above the 350 um2 estimate. The
+hold-buffer script sorts them by the class of the shortest path through each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Estimate (um2)
+     - Final layout (um2)
+     - Cells
+   * - Registers to SRAM inputs
+     - 20
+     - 215.9
+     - 2,372
+   * - Scan shift
+     - 190
+     - 200.9
+     - 3,338
+   * - Input ports
+     - 40
+     - 97.7
+     - 1,362.5
+   * - Register to register
+     - 100
+     - 24.3
+     - 389.5
+   * - SRAM outputs to registers
+     - 0
+     - 0
+     - 0
+
+A buffer on paths of two classes counts half in each. Hold does not collect on
+the SRAM read side, where the read data leaves 196 ps after the SRAM clock. It
+collects on the write side: 2,267 delay cells sit on the 2,016 bin write-data
+bits that a staging mux drives. The estimate counted on the SRAM clock being
+19 ps ahead of the staging registers, but a hold check pairs the register's
+early arrival with the SRAM's late one, and at FF these lie 19 to 20 ps apart,
+so the earliest staging register arrives between 9.4 ps before and 0.7 ps after
+the bin clock's late arrival and each bit is 11 to 21 ps short before padding
+(run hold-buffer-classes).
 
 Power grid
 ----------
