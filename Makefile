@@ -115,6 +115,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW) $(STAMPS) build/equivalence
 
 -include flow/backend.mk
+-include flow/handoff.mk
 -include model/model.mk
 
 # Full sign-off: the layout to GDS and views, the sign-off command, then the project's own checks
@@ -122,4 +123,25 @@ signoff: views
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) -j4 --no-print-directory handoff-check || status=1; \
 	exit $$status
+
+# Surviving mutants of the sign-off: each mutated copy is made from its patch, then proved
+# equivalent to the RTL or told apart from it (tests/mutants/README.rst)
+MUTANT_DIR ?= build/mutants
+ACCUMULATOR_PATCH ?= tests/mutants/mutant_29.patch
+REFILL_PATCH ?= tests/mutants/mutant_3.patch
+BANK_FILES = rtl/fp32_add.v rtl/clock_gate.v rtl/sram_128x64_1r1w.v models/fakeregfile_128x64.v
+.PHONY: mutant-proofs
+mutant-proofs:
+	@mkdir -p $(MUTANT_DIR)
+	patch -s -o - rtl/accumulator.v $(ACCUMULATOR_PATCH) > $(MUTANT_DIR)/accumulator.v
+	patch -s -o - rtl/refill_port.v $(REFILL_PATCH) > $(MUTANT_DIR)/refill_port.v
+	$(call run_mutant_equivalence,$(MUTANT_DIR)/bank,accumulator_context,gates,\
+		tests/mutants/accumulator_context.v rtl/accumulator.v $(BANK_FILES),\
+		tests/mutants/accumulator_context.v $(MUTANT_DIR)/accumulator.v $(BANK_FILES))
+	tests/mutants/sequential_proof.sh $(MUTANT_DIR)/bank accumulator_context
+	$(call run_mutant_equivalence,$(MUTANT_DIR)/refill,refill_port,different,rtl/refill_port.v,$(MUTANT_DIR)/refill_port.v)
+	$(call run_sim,tests/refill/refill_request_tb.v rtl/refill_port.v,refill_request_tb,,$(MUTANT_DIR)/refill_original.log)
+	$(call run_failing_sim,tests/refill/refill_request_tb.v $(MUTANT_DIR)/refill_port.v,refill_request_tb,,$(MUTANT_DIR)/refill_mutant.log)
+	grep -q 'no refill request within' $(MUTANT_DIR)/refill_mutant.log

@@ -9,37 +9,58 @@ reasons behind the figures are in the Pinto-GAS plan.
 Hand-off views
 --------------
 
-``make views`` builds them in build/be/handoff from a clean checkout.
+``make views`` builds them in build/be/handoff from a clean checkout, and
+``make handoff-check`` reads them back against flat timing and the layout (run
+record of the hand-off read-back). Each file serves one step of the chip flow.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Chip step
      - File
      - Notes
-   * - Layout
+   * - Floorplan, placement and routing
+     - ``pinto_gas.lef``
+     - pins on the die edge; M1 to M8 blocked over the whole die; M9 holds
+       nothing but the VDD and VSS straps, which are the supply pins
+   * - GDS merge
      - ``pinto_gas.gds``
      - the SRAMs are empty cells named ``fakeram7_64x256`` and
        ``fakeregfile_128x64``, since the kit has no layout for them; the chip
        merge must supply them
-   * - Abstract
-     - ``pinto_gas.lef``
-     - pins on the die edge, obstructions M1 to M7, supply pins on M9
-   * - Timing
+   * - Timing with the block as one cell
      - ``pinto_gas_slow.lib``, ``pinto_gas_fast.lib``
-     - one view for each corner, each written in a session with that corner
-       alone; they hold no internal clock latency of the SRAMs, whose own views
-       give none
-   * - Netlist
-     - ``pinto_gas.v``
-     - the routed netlist with scan chains stitched
-   * - Parasitics
-     - ``pinto_gas.slow.spef``, ``pinto_gas.fast.spef``
-     - ASAP7 has one set of RC rules, so both files hold the same values
-   * - Constraints
-     - ``func.sdc``, ``shift.sdc``, ``ports.sdc``
-     - in ps and fF; they source the sign-off command's SDC procedures for the port
-       budgets, which a chip flow must replace with its own clock reference
+     - one model for each corner, written in a session with that corner alone;
+       it serves both modes, since it holds the scan arcs too; no internal clock
+       latency of the SRAMs, whose own views give none
+   * - Timing of the block's own netlist
+     - ``pinto_gas.v``, ``pinto_gas.slow.spef``, ``pinto_gas.fast.spef``
+     - the routed netlist with scan chains stitched; ASAP7 has one set of RC
+       rules, so both SPEF files hold the same values
+   * - Constraints of the block, for either timing view
+     - ``pinto_gas_func_slow.sdc``, ``pinto_gas_func_fast.sdc``,
+       ``pinto_gas_shift_slow.sdc``, ``pinto_gas_shift_fast.sdc``
+     - plain SDC in ps and fF, one file for each mode and corner: the clock,
+       ``scan_en`` by mode, drivers, loads, derates and the port budgets
+
+A chip flow that times shift mode on the block's netlist must note one trap.
+With ``scan_en`` held at 1, OpenSTA passes no rising edge through the kit's
+clock gates, so every gated register would be unclocked, although the gates
+are open in the circuit. ``make handoff-check`` therefore reads run-time copies
+of the gate views without the condition on their falling arc, and a chip flow
+needs the same. The timing model is not affected.
+
+The constraints give each port budget as a figure at the clock pin, because
+the mean register arrival that it counts from differs between the corners. An
+input's maximum delay is its budget plus the late arrival at the register
+nearest the mean, and its minimum delay is the minimum budget of 0 ps plus the
+early arrival. An output's delays are its budgets less those arrivals. At SS in functional mode that gives the
+north inputs 825.88 ps and the north outputs 174.12 ps. The derates of the
+constraints apply to the model as well, whose clock-to-output arcs are nominal
+while its setup and hold arcs already hold on-chip variation. In shift mode
+OpenSTA passes no rising edge through the kit's clock gates with ``scan_en`` at
+1 until their views lose the condition on the falling arc, as the read-back's
+run-time copies do.
 
 Outline and pins
 ----------------
@@ -120,8 +141,10 @@ count from it.
 
 Port budgets count from the mean clock arrival at the block's registers:
 north inputs and outputs 500 ps, south 650 ps, with a minimum of 0 ps. Seen
-from the clock pin, an input must therefore arrive by 500 ps plus the mean
-insertion delay of the corner, and an output is valid by the same sum. The
+from the clock pin, a north input must therefore arrive by 500 ps plus the
+mean insertion delay of the corner after the clock edge, and a north output is
+valid by the period less 500 ps plus that insertion delay. The hand-off
+constraints carry these sums for each mode and corner. The
 ready inputs (``rank_ready``, ``spill_ready``, ``refill_req_ready``) load
 their output registers in the same cycle and use most of their budget. They
 must come straight from a register on the other side.

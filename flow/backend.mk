@@ -48,7 +48,7 @@ $(HANDOFF)/$(DESIGN).lef: $(STAMPS)/14_views.sha
 views: $(HANDOFF)/$(DESIGN).lef $(FLOW)/$(DESIGN).gds
 	cp $(FLOW)/$(DESIGN).final.v $(HANDOFF)/$(DESIGN).v
 	cp $(foreach corner,$(CORNERS),$(FLOW)/$(DESIGN).$(corner).spef) $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc $(HANDOFF)/
+	rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/ports.sdc
 	cp $(FLOW)/$(DESIGN).gds $(HANDOFF)/
 
 # The project's own checks, after the sign-off command. Every script runs, and any FAIL fails the target.

@@ -1,0 +1,59 @@
+# Stand-alone hand-off constraints, and the read-back of the hand-off views
+
+HANDOFF_SDC = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_CHECK = $(BACKEND)/handoff_check
+GATE_LIBERTY = $(BACKEND)/liberty
+KIT_CORNER_slow = SS
+KIT_CORNER_fast = FF
+GATE_VIEWS = $(foreach corner,$(CORNERS),$(GATE_LIBERTY)/asap7sc7p5t_SEQ_LVT_$(KIT_CORNER_$(corner))_nldm_220123.lib)
+PLANNED_DIE = 524.72x106.92
+
+.PHONY: handoff-sdc handoff-check
+
+# With scan_en held at 1, the timer passes no rising edge through the kit's clock gates until the
+# condition on their falling arc is dropped, so shift would leave the gated registers unclocked.
+# Every gate is open in shift, and these run-time copies of the views drop it, as sign-off does.
+$(GATE_LIBERTY)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(GATE_LIBERTY)
+	awk '{ if (fall && $$0 ~ /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/) { fall = 0; next } \
+		fall = ($$0 ~ /timing_type : combinational_fall;/); print }' $< > $@
+
+# Hand-off constraints, one session for each mode and corner
+$(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL_FILES) scripts/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc \
+		constraints/ports.sdc $(GATE_VIEWS)
+	@mkdir -p $(HANDOFF) $(BACKEND)/logs
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) NETLIST=$(FLOW)/$(DESIGN).final.v \
+		SPEF=$(FLOW)/$(DESIGN).$(word 2,$(subst _, ,$*)).spef GATE_LIBERTY=$(GATE_LIBERTY) OUT=$@ \
+		sta -no_splash -exit scripts/handoff_sdc.tcl > $(BACKEND)/logs/handoff_sdc_$*.log 2>&1 \
+		|| { rm -f $@; tail -20 $(BACKEND)/logs/handoff_sdc_$*.log; exit 1; }
+handoff-sdc: $(HANDOFF_SDC)
+views: $(HANDOFF_SDC)
+
+# Read-back: port timing of each view in a fresh session, from the hand-off folder alone, beside
+# flat timing of the same netlist and SPEF under the sign-off constraints
+READBACK_INPUTS_flat = constraints/func.sdc constraints/shift.sdc constraints/ports.sdc
+READBACK_INPUTS_netlist = $(HANDOFF)/$(DESIGN)_$(2)_$(3).sdc
+READBACK_INPUTS_model = $(HANDOFF)/$(DESIGN)_$(2)_$(3).sdc $(HANDOFF)/$(DESIGN)_$(3).lib
+define readback
+$(HANDOFF_CHECK)/$(1)_$(2)_$(3).tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).$(3).spef $(READBACK_INPUTS_$(1)) \
+		scripts/handoff_readback.tcl $(GATE_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK)
+	VIEW=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_CHECK) GATE_LIBERTY=$(GATE_LIBERTY) OUT=$$@ \
+		sta -no_splash -exit scripts/handoff_readback.tcl > $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log 2>&1 \
+		|| { rm -f $$@; tail -20 $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+$(foreach view,flat netlist model,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	$(eval $(call readback,$(view),$(mode),$(corner))))))
+READBACK_TABLES = $(foreach view,flat netlist model,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	$(HANDOFF_CHECK)/$(view)_$(mode)_$(corner).tsv)))
+
+handoff-check: $(READBACK_TABLES)
+	@status=0; \
+	VIEW=compare HANDOFF=$(HANDOFF) WORK=$(HANDOFF_CHECK) tclsh scripts/handoff_readback.tcl \
+		> $(HANDOFF_CHECK)/timing.txt 2>&1 || status=1; \
+	cat $(HANDOFF_CHECK)/timing.txt; \
+	$(PYTHON_EXE) scripts/handoff_lef_gds.py --lef $(HANDOFF)/$(DESIGN).lef --gds $(HANDOFF)/$(DESIGN).gds \
+		--netlist $(HANDOFF)/$(DESIGN).v --tech $(PLATFORM)/KLayout/asap7.lyt --top $(DESIGN) --die $(PLANNED_DIE) \
+		> $(HANDOFF_CHECK)/abstract.txt 2>&1 || status=1; \
+	grep -v '^ok' $(HANDOFF_CHECK)/abstract.txt; \
+	exit $$status
