@@ -33,3 +33,14 @@ endef
 define run_netlist_sim
 $(SIM) sim -nospecify --seed 1 -f $(1) --top $(2) > $(3) 2>&1 || true
 endef
+
+# A mutated copy against the RTL: $(1) folder, $(2) top, $(3) equivalent, different or gates
+# (both written as generic gates for a proof outside the checker), $(4) RTL files, $(5) mutant files
+define run_mutant_equivalence
+	tclsh tools/mutant_equivalence.tcl $(1) $(2) $(3) $(4) -- $(5)
+endef
+
+# A simulation that has to stop on an error: $(1) files, $(2) top, $(3) plusargs, $(4) the log
+define run_failing_sim
+	if $(SIM) sim $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1; then echo "$(4): no error"; exit 1; fi
+endef
