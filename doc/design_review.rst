@@ -111,7 +111,9 @@ First review
      - The spill index is 24 bits and the request count 25 bits. The bound of
        2^26 pairs a bin in one pass is an integration rule in the Pinto-GAS
        interface.
-     - No test. Reaching the bound takes 16 million words of simulation.
+     - unit bench ``unit-spill``, which starts one bin's counter at 2^24 - 4
+       and checks the last four spill indices, the request count and the
+       refill up to the bound
    * - DR-10
      - The macros ask 50 ps of hold on each input at all corners, 60 ps with
        the uncertainty, and an LVT scan flop gives about 43 ps at FF after
@@ -186,3 +188,59 @@ A second review raised two more cases.
        arithmetic is in the Pinto-GAS plan (section Hold budget).
      - hold-buffer share report after the tree and after routing, and hold
        at the fast corner in sign-off
+
+Closure review
+--------------
+
+A read of the signed-off design, its scripts and its records raised six more
+items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - Finding
+     - Case
+     - Decision
+     - Covered by
+   * - C-1
+     - The floorplan stage derived the core from whatever netlist it read, so
+       a synthesis change would have moved the frozen outline.
+     - The settings hold the frozen core (522.558 um by 388 rows) as fixed
+       figures, and the plan keeps the derivation. The rebuilt layout is the
+       same byte for byte.
+     - floorplan check (``frozen_outline``), seen to fail on a widened die
+   * - C-2
+     - Three mutants survived the bench: bank 0's write-mask half select, a
+       term of bank 3's clock-gate enable, and the refill port's copy of the
+       request valid.
+     - The write-mask mutant is proved equivalent within the tile's port rule.
+       The request-valid mutant is told apart by a request sink that waits for
+       ``refill_req_valid``, now in the bench's even-seed runs. The clock-gate
+       term only keeps a gate open; the sign-off bench may not reach inside
+       the design, so a monitor bound from outside checks every bank's gated
+       clock.
+     - ``make mutant-proofs``, the bench's even-seed runs, unit bench
+       ``unit-clock-gate``
+   * - C-3
+     - DR-9 had no test at its bound.
+     - A unit bench starts one bin's counter near 2^24 words.
+     - unit bench ``unit-spill``
+   * - C-4
+     - The flow constraints said that ``scan_en`` at 1 stops the clock at
+       every gate, which the gates do not do.
+     - The comment now gives the timer's behaviour as the reason. The other
+       comments in the constraints describe the circuit and stand.
+     - checked in a timing session on the final netlist
+   * - C-5
+     - The accumulate loop was thought to hold only 7 ps of setup margin.
+     - The 7 ps path was a port path carrying hold padding from global
+       route, not the loop, whose skew costs at most 14 ps. Hold is now
+       repaired on the extracted routes, and the worst setup slack is 51 ps,
+       on bank 0's loop.
+     - run hold-after-routing
+   * - C-6
+     - The drc check draws a fifth of the die's 583 windows a run.
+     - The drc group was run again with other seeds.
+     - run drc-windows
+

@@ -1260,16 +1260,22 @@ Known gaps
 * The bench sees the gather only through the refill stream, so the gather rate
   is the pairs of each bin's refill words over the cycles from its first to its
   last refill beat, summed over the bins. Resident words are not in the figure.
-* Three mutants survive the bench. The half select of bank 0's write mask is
-  made redundant by whole-word forwarding: every write carries both halves as
-  they are, so a whole-word write changes nothing. A term of bank 3's clock-gate
-  enable stuck at 1 only keeps the gate open. A change to the copy of
-  ``refill_req_valid`` in the refill port is not told apart by any run; we have
-  not shown that it is equivalent.
+* Two mutants survive the sign-off's mutant check. The half select of bank 0's
+  write mask is proved redundant by induction on one bank with its register
+  file, but only under the tile's port rule (no update within 4 cycles of an
+  apply access), which the runs measure (5 cycles at least) and no proof
+  covers. A term of bank 3's clock-gate enable stuck at 1 only keeps the gate
+  open. The sign-off bench may not reach inside the design, so that mutant is
+  caught only by the unit bench ``unit-clock-gate``, which binds a monitor of
+  every bank's gated clock into the top-level bench.
 * The stop-mark worst case of ``flush_spill`` is reached through the present
   timing of the RTL; a change of that timing can stop the run from reaching it.
-* No run reaches the spill-index bound of DR-9 (16 million words), the rank
-  rate of one a cycle is not checked, and ``scan_out`` is checked only by the
-  shift simulation of the final netlist.
+* The spill-index bound of DR-9 is reached only in the unit bench
+  ``unit-spill``, which deposits the counter near 2^24 words. The rank rate of
+  one a cycle is not checked, and ``scan_out`` is checked only by the shift
+  simulation of the final netlist.
+* The drc check draws 117 of the die's 583 windows a run, favouring those with
+  the most wires. Eleven draws covered the windows listed in run drc-windows;
+  the rest, mostly over the SRAMs and at the die's ends, were never checked.
 * The protocol models were written beside the RTL, not before it, and the bin
   manager model mirrors that RTL, so it must follow when the RTL changes.

@@ -89,3 +89,44 @@ run that decided something stands beside this table.
      - 0
      - 10,923
      - Hold repair after routing
+   * - record6
+     - 921cd08, flow of ae74c5f, records of 6c1ed8c
+     - full sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +51.3 (sign-off, extracted)
+     - 0
+     - +9.5 (sign-off, FF)
+     -
+     - 0
+     - 10,923
+     - Hold repair after routing (result); runs/signoff.csv
+   * - bench-mutants
+     - 921cd08, bench of 7b598b6
+     - ``signoff run --only bench,mutants``: 29 of 30 mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - Surviving mutants (tests/mutants/README.rst)
+   * - handoff-readback
+     - layout of ae74c5f
+     - hand-off views read back: 96 port figures and the abstract pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - Hand-off read-back
+   * - drc seeds 1 to 10
+     - layout of ae74c5f
+     - ``signoff run --only drc --seed N``: every run PASS
+     -
+     -
+     -
+     -
+     - 0 beyond a stock block's
+     -
+     - DRC windows
+
