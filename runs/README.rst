@@ -129,4 +129,14 @@ run that decided something stands beside this table.
      - 0 beyond a stock block's
      -
      - DRC windows
+   * - release (release-1.0)
+     - 921cd08, commit 461bb07, clean clone
+     - ``make signoff`` and ``signoff run --release``: SIGNOFF PASS, 28 passed
+     - +51.3 (sign-off, extracted)
+     - 0
+     - +9.5 (sign-off, FF)
+     -
+     - 0
+     - 10,923
+     - Release 1.0
 
