@@ -241,6 +241,7 @@ items.
      - run hold-after-routing
    * - C-6
      - The drc check draws a fifth of the die's 583 windows a run.
-     - The drc group was run again with other seeds.
+     - The drc group was run again with seeds 1 to 19. Twenty draws covered
+       397 windows with no marker beyond a stock block's; 186 were never drawn.
      - run drc-windows
 

@@ -1275,7 +1275,7 @@ Known gaps
   one a cycle is not checked, and ``scan_out`` is checked only by the shift
   simulation of the final netlist.
 * The drc check draws 117 of the die's 583 windows a run, favouring those with
-  the most wires. Eleven draws covered the windows listed in run drc-windows;
-  the rest, mostly over the SRAMs and at the die's ends, were never checked.
+  the most wires. Twenty draws covered 397 of them (run drc-windows); the
+  other 186, mostly over the SRAMs and at the die's ends, were never checked.
 * The protocol models were written beside the RTL, not before it, and the bin
   manager model mirrors that RTL, so it must follow when the RTL changes.

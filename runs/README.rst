@@ -119,7 +119,7 @@ run that decided something stands beside this table.
      -
      -
      - Hand-off read-back
-   * - drc seeds 1 to 10
+   * - drc seeds 1 to 19
      - layout of ae74c5f
      - ``signoff run --only drc --seed N``: every run PASS
      -

@@ -4,8 +4,8 @@ DRC windows
 The drc check cuts the die into 53 x 11 windows of about 10 um and runs the
 deck on 117 of them, drawn with a preference for the windows that hold the
 most signal wire. ``--seed`` draws others. To reach more of the die, the drc
-group ran again on the layout of commit ae74c5f with seeds 1 to 10, each with
-its own ``--out``, three at a time on 4 cores each (18 to 20 minutes a run):
+group ran again on the layout of commit ae74c5f with seeds 1 to 19, each with
+its own ``--out``, three at a time on 4 cores each (18 to 22 minutes a run):
 
 ::
 
@@ -13,11 +13,17 @@ its own ``--out``, three at a time on 4 cores each (18 to 20 minutes a run):
 
 Every run passed (``PASS drc 3 of 3 items passed``), with no marker beyond the
 13 rules that stock blocks break. ``scripts/drc_coverage.py`` then placed each
-run's window cuts on the grid, by the squares that hold most of each cut's
-small shapes, and merged the runs' markers. It fails on a run folder without
-cuts or without its violations file, on an unparsed marker line and on a cut
-that it cannot place (seen on a folder with one cut and no violations file,
-and on a marker line with a field missing).
+run's window cuts on the grid and merged the runs' markers. A cut holds every
+shape that touches its window and a 0.6 um margin whole, and the nearest tap
+cell wherever that stands, so the script takes the square whose window and
+margin touch the most of the cut's shapes. It fails when two squares fit
+equally, when the best one touches under 90% of the shapes, on a run folder
+without cuts or without its violations file, and on an unparsed marker line
+(seen on a cut with two equal clusters 280 um apart, on a folder with one cut
+and no violations file, and on a marker line with a field missing). Its first
+version placed a cut by its small shapes alone; it refused a cut over an SRAM,
+where the tap outnumbered the window's own shapes, and was replaced. Both
+versions gave the same 365 windows for seeds 0 to 14.
 
 .. list-table::
    :header-rows: 1
@@ -58,33 +64,60 @@ and on a marker line with a field missing).
    * - seed 10
      - 6
      - 331
+   * - seed 11
+     - 8
+     - 339
+   * - seed 12
+     - 12
+     - 351
+   * - seed 13
+     - 9
+     - 360
+   * - seed 14
+     - 5
+     - 365
+   * - seed 15
+     - 8
+     - 373
+   * - seed 16
+     - 5
+     - 378
+   * - seed 17
+     - 6
+     - 384
+   * - seed 18
+     - 6
+     - 390
+   * - seed 19
+     - 7
+     - 397
 
-Eleven draws covered 331 of the 583 windows. Each new seed added fewer, so the
-remaining 252 were left unchecked. The map shows the drawn windows (#), north
-at the top. The centre section and the pin channels between the bin buffers
-were all drawn; what was never drawn lies mostly over the SRAMs, where the
-block has its straps and few signal wires, and at the die's west and east
-ends.
+Twenty draws covered 397 of the 583 windows. The last ten added 5 to 12 each,
+and the session ended the draws there, so the remaining 186 were left
+unchecked. The map shows the drawn windows (#), north at the top. The centre
+section and the pin channels between the bin buffers were drawn almost whole.
+What was never drawn lies mostly over the SRAMs, where the block has its
+straps and few signal wires, and at the die's west and east ends.
 
 ::
 
-   ...#........#......#.#############.#.#...............
-   .#..#..##....####.##.#############........#....#...#.
-   ...####...#..####################........#...#####..#
-   ...######...#####..################.......###.####...
-   .#.####.#....#########################.#...#.#####...
-   ##..#######..##############################..#####...
-   ...####...##.#...#################.#####...#..####...
-   ...#####..#......#.###############..####...#..###..#.
-   ...####..#.......#.################.#####....#####...
-   ...#.##...........################..##.....#..#......
-   #..#.#.........#.....############.....#....#..#......
+   ..##........#...#..#.#############.#.#..#.....#..##..
+   ##..######...####.##.#############...#....#...######.
+   ...####..##..#######################...#.#...#####.##
+   #..######...######.################..#.#..########.#.
+   ##.######..#.###########################...#.#####..#
+   ##.#########################################.#####.##
+   ...#####.#####.#.#################.#####...#..####...
+   ..######..#.##...#################.#####...##.####.#.
+   ...####.##......###################.#####..#.#####...
+   ...#.##..........#################..##.#...#.##..#...
+   #.##.##........#.....##############...##.#.#.##.#...#
 
 Markers
 -------
 
 The deck marks rules that every stock block breaks as well, and the check
-counts them without judging them. Over the eleven draws it found these
+counts them without judging them. Over the twenty draws it found these
 distinct markers, all in those 13 rules, and no other:
 
 .. list-table::
@@ -95,29 +128,29 @@ distinct markers, all in those 13 rules, and no other:
    * - GATE.S.1
      - 319
    * - LIG.LISD.S.7
-     - 3,668
+     - 4,260
    * - LIG.S.4-5
-     - 12,530
+     - 12,721
    * - M1.S.2
-     - 12,730
+     - 12,918
    * - M4.S.3
      - 58
    * - M4.S.4
      - 46
    * - M4.S.5
-     - 7,264
+     - 7,338
    * - M5.S.5
-     - 2,810
+     - 2,836
    * - V0.S.1
-     - 1,029
+     - 1,178
    * - V2.M3.AUX.2
-     - 14,920
+     - 16,595
    * - V4.M5.AUX.2
-     - 35,799
+     - 41,966
    * - V5.M6.AUX.2
-     - 59,604
+     - 63,863
    * - V7.M8.AUX.2
-     - 8,472
+     - 10,016
 
 No marker of any other rule was found, so nothing was fixed in the flow. Each
 run's places are in its drc/violations.txt, which is not kept in the
