@@ -12,6 +12,7 @@ set folder [exec realpath $folder]
 # Reference without the scan outputs, which the RTL ties low and the layout stitches
 set libs [concat [cell_libs L SS] [cell_libs R SS] [cell_libs SL SS] $macro_libs]
 exec gatesyn ref --top $design {*}[concat {*}[lmap lib $libs {list --lib $lib}]] --remove-port scan_out \
+    {*}[concat {*}[lmap define $rtl_defines {list -D $define}]] \
     --findings $folder/in/reference.findings -o $folder/in/reference.v {*}$rtl 2>@ stderr
 
 # The same port comes off a copy of the netlist: scan_out becomes an inner wire

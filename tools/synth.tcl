@@ -17,11 +17,8 @@ set_design_rules -same_polarity
 set_reset_inputs rst_n
 
 # Sources
-set parameters {}
-if {[info exists ::env(NUM_BINS)]} {
-    set parameters [list -parameter NUM_BINS=$::env(NUM_BINS)]
-}
-read_rtl -top $design {*}$parameters {*}$::env(SYNTH_RTL)
+set defines [concat {*}[lmap define $rtl_defines {list -define $define}]]
+read_rtl -top $design {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $flow_sdc
 
 # An always-enabled clock gate would otherwise be swept away
