@@ -1,15 +1,33 @@
 # Pinto-GAS: synthesis, layout, checks and sign-off
 
+# Tiles: pinto_gas (12 bins, release 1.0) and pinto_gas_16bin (the 16-bin derivative). TILE
+# selects one; without it, each tile target runs for both in turn.
+TILES = pinto_gas pinto_gas_16bin
+TILE_TARGETS = all synth floorplan scan-swap power-grid global-place scan-stitch place picture early \
+	equivalence check-floorplan check-rtl cts route eco fill final gds views signoff-scripts handoff-sdc \
+	handoff-check signoff clean
+
 DESIGN = pinto_gas
 RTL = $(sort $(wildcard rtl/*.v))
-SYNTH_DIR = build/synth
-FLOW = build/flow
-STAMPS = build/stamps
-SIGNOFF = signoff run signoff/$(DESIGN).toml
 
 include tools/tools.mk
 
-.PHONY: signoff unit all synth floorplan scan-swap power-grid global-place scan-stitch place picture early equivalence check-floorplan check check-rtl clean FORCE
+.PHONY: $(TILE_TARGETS) unit check FORCE
+
+ifeq ($(TILE),)
+$(TILE_TARGETS):
+	@status=0; for tile in $(TILES); do $(MAKE) --no-print-directory TILE=$$tile $@ || status=1; done; exit $$status
+else
+export TILE
+
+# Folders and outline from the tile's own settings
+TILE_SETTINGS = flow/$(TILE).tcl
+TILE_QUERY = $(shell echo 'source $(TILE_SETTINGS); puts [$(1)]' | tclsh)
+BUILD = $(call TILE_QUERY,set build_dir)
+SYNTH_DIR = $(BUILD)/synth
+FLOW = $(BUILD)/flow
+STAMPS = $(BUILD)/stamps
+SIGNOFF = signoff run signoff/$(TILE).toml
 all: place
 
 # A stage is redone when the content of its inputs changes. Each stamp holds the hash of those
@@ -18,13 +36,13 @@ all: place
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo '$(TOOL_VERSIONS) $(NUM_BINS)'; cat $(2); } | sha256sum > $$@.new
+	@{ echo '$(TOOL_VERSIONS)'; cat $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 FORCE:
 
 # Synthesis
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl flow/settings.tcl constraints/flow.sdc constraints/ports.sdc))
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl flow/settings.tcl $(TILE_SETTINGS) constraints/flow.sdc constraints/ports.sdc))
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(call run_synth,$(SYNTH_DIR)/synth.log)
@@ -40,7 +58,7 @@ STAGE_INPUT_05_scan_stitch = $(FLOW)/04_global_place.odb
 STAGE_INPUT_06_place_repair = $(FLOW)/05_scan_stitch.odb
 
 define layout_stage
-$(eval $(call stamp,$(1),$(STAGE_INPUT_$(1)) flow/$(1).tcl flow/settings.tcl constraints/flow.sdc constraints/ports.sdc))
+$(eval $(call stamp,$(1),$(STAGE_INPUT_$(1)) flow/$(1).tcl flow/settings.tcl $(TILE_SETTINGS) constraints/flow.sdc constraints/ports.sdc))
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(FLOW)/logs
 	$$(call run_pnr,flow/$(1).tcl,$(FLOW)/logs/$(1).log)
@@ -60,19 +78,41 @@ check-floorplan: $(FLOW)/06_place_repair.odb
 	@grep '^Floorplan check' $(FLOW)/logs/check_floorplan.log
 
 equivalence: $(FLOW)/06_place_repair.odb
-	$(call run_equivalence,$(FLOW)/06_place_repair.v,build/equivalence)
+	$(call run_equivalence,$(FLOW)/06_place_repair.v,$(BUILD)/equivalence)
 
 early: $(FLOW)/06_place_repair.odb
 	$(SIGNOFF) --early $(FLOW)/06_place_repair.def
 
 # Continuous integration: the RTL checks of sign-off, then the layout to placement with its own checks
 CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
+check-rtl:
+	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS)
+
+# Picture for the README
+PICTURE = doc/layout$(subst pinto_gas,,$(TILE)).png
+picture: $(FLOW)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=$(PICTURE) \
+		openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW) $(STAMPS) $(BUILD)/be $(BUILD)/equivalence
+
+-include flow/backend.mk
+-include flow/handoff.mk
+
+# Full sign-off: the layout to GDS and views, the sign-off command, then the project's own checks
+signoff: views
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) -j4 --no-print-directory handoff-check || status=1; \
+	exit $$status
+
+endif
+
 # The test command: every landing check, with a count of passed and failed steps
 check:
 	scripts/ci_steps.sh
-
-check-rtl:
-	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS)
 
 # Unit benches in the four-state simulator
 UNIT = build/unit
@@ -106,25 +146,7 @@ unit-clock-gate:
 	@grep -q '^BENCH PASS' $(UNIT)/clock_gate.log && test `grep -c 'working cycles judged' $(UNIT)/clock_gate.log` -eq 4 \
 		|| { echo "clock gate check: no pass line, or not every bank judged"; exit 1; }
 
-# Picture for the README
-picture: $(FLOW)/final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=doc/layout.png \
-		openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW)/logs/picture.log 2>&1
-
-clean:
-	rm -rf $(SYNTH_DIR) $(FLOW) $(STAMPS) build/equivalence
-
--include flow/backend.mk
--include flow/handoff.mk
 -include model/model.mk
-
-# Full sign-off: the layout to GDS and views, the sign-off command, then the project's own checks
-signoff: views
-	@status=0; \
-	$(SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(MAKE) -j4 --no-print-directory handoff-check || status=1; \
-	exit $$status
 
 # Surviving mutants of the sign-off: each mutated copy is made from its patch, then proved
 # equivalent to the RTL or told apart from it (tests/mutants/README.rst)

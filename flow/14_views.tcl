@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 set corner $::env(VIEW_CORNER)
-set views build/be/handoff
+set views $build_dir/be/handoff
 if {[info exists ::env(HANDOFF_VIEWS)]} {
   set views $::env(HANDOFF_VIEWS)
 }

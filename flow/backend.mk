@@ -1,6 +1,6 @@
 # Back end: clock tree to GDS, hand-off views and the project's own sign-off scripts
 
-BACKEND = build/be
+BACKEND = $(BUILD)/be
 HANDOFF = $(BACKEND)/handoff
 CHECKS = $(BACKEND)/signoff
 CORNERS = slow fast

@@ -6,7 +6,7 @@ GATE_LIBERTY = $(BACKEND)/liberty
 KIT_CORNER_slow = SS
 KIT_CORNER_fast = FF
 GATE_VIEWS = $(foreach corner,$(CORNERS),$(GATE_LIBERTY)/asap7sc7p5t_SEQ_LVT_$(KIT_CORNER_$(corner))_nldm_220123.lib)
-PLANNED_DIE = 524.72x106.92
+PLANNED_DIE = $(call TILE_QUERY,format %.2fx%.2f [expr {$$core_width + 2.16}] [expr {$$core_rows * 0.27 + 2.16}])
 
 .PHONY: handoff-sdc handoff-check
 

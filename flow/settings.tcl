@@ -1,11 +1,18 @@
 # Pinto-GAS flow settings, shared by synthesis and every layout stage
 
+# Tile: what differs between the 12-bin tile and the 16-bin derivative stands in its own file
+set tile pinto_gas
+if {[info exists ::env(TILE)]} {
+    set tile $::env(TILE)
+}
+source flow/$tile.tcl
+
 # Design and folders
 set design pinto_gas
 set platform $::env(FLOW_HOME)/platforms/asap7
-set synth_dir build/synth
+set synth_dir $build_dir/synth
 set synth_netlist $synth_dir/$design.v
-set results build/flow
+set results $build_dir/flow
 if {[info exists ::env(FLOW_RESULTS)]} {
     set results $::env(FLOW_RESULTS)
 }
@@ -89,10 +96,6 @@ set utilization 0.52
 set aspect_ratio 5.0
 set die_margin 1.08
 
-# Outline frozen with the RTL. The plan's floorplan section derives it from the frozen netlist at
-# 52% utilization and 5:1, with a row count of 4 modulo 8 for the macros' pin tracks.
-set core_width 522.558
-set core_rows 388
 set macro_halo 2.16
 
 # A column's pin channel takes its four staging groups, about 1,100 um2 of cells at a third of

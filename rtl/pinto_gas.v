@@ -1,7 +1,11 @@
 // Pinto-GAS tile: one PageRank gather-apply-scatter slice with NUM_BINS bin buffers
 // along the strip and four accumulator banks in the centre.
+`ifndef PINTO_GAS_NUM_BINS
+`define PINTO_GAS_NUM_BINS 12
+`endif
+
 module pinto_gas #(
-    parameter NUM_BINS = 12
+    parameter NUM_BINS = `PINTO_GAS_NUM_BINS
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -267,7 +267,7 @@ set flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL"} { incr flops }
 }
-check scan_chains [expr {![llength $broken] && [llength $lengths] == 16}] \
+check scan_chains [expr {![llength $broken] && [llength $lengths] == $scan_chains}] \
     [expr {[llength $broken] ? "chains $broken do not run from scan_in to scan_out" : "[llength $lengths] chains from scan_in\[i\] to scan_out\[i\]"}]
 check chain_lengths [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
     "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"

@@ -30,24 +30,31 @@ step() {
     record "$name" $?
 }
 
-# Function checks run beside the flow, which needs no bench
+# Function checks of both tiles run beside the flows, which need no bench
 python3 tests/model/test_model.py > build/ci/model.log 2>&1 &
 model_job=$!
-signoff run signoff/pinto_gas.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
-    > build/ci/function.log 2>&1 &
-function_job=$!
+declare -A function_jobs
+for tile in pinto_gas pinto_gas_16bin; do
+    signoff run signoff/$tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-$tile \
+        > build/ci/function_$tile.log 2>&1 &
+    function_jobs[$tile]=$!
+done
 
 step unit make unit
-step place make place
-step check_floorplan make check-floorplan
-step equivalence make equivalence
-step early make early
+for tile in pinto_gas pinto_gas_16bin; do
+    step place_$tile make TILE=$tile place
+    step check_floorplan_$tile make TILE=$tile check-floorplan
+    step equivalence_$tile make TILE=$tile equivalence
+    step early_$tile make TILE=$tile early
+done
 
 wait $model_job
 record model $?
-wait $function_job
-record function $?
-grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/function.log
+for tile in pinto_gas pinto_gas_16bin; do
+    wait ${function_jobs[$tile]}
+    record function_$tile $?
+    grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/function_$tile.log
+done
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

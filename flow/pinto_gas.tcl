@@ -1,0 +1,8 @@
+# 12-bin tile (release 1.0)
+set build_dir build
+set rtl_defines {}
+
+# Outline frozen with the RTL. The plan's floorplan section derives it from the frozen netlist at
+# 52% utilization and 5:1, with a row count of 4 modulo 8 for the macros' pin tracks.
+set core_width 522.558
+set core_rows 388
