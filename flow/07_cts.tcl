@@ -95,10 +95,10 @@ proc report_spread {title arrivals} {
 
 # Clock wires and cells
 set_wire_rc -clock -layer M5
-set root_cell BUFx12_ASAP7_75t_L
-set padding_cell BUFx2_ASAP7_75t_L
-set macro_cell BUFx12_ASAP7_75t_L
-set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_cell BUFx12_ASAP7_75t_$clock_flavour
+set padding_cell BUFx2_ASAP7_75t_$clock_flavour
+set macro_cell BUFx12_ASAP7_75t_$clock_flavour
+set clock_cells [lmap size {4 6f 8 12} {string cat BUFx${size}_ASAP7_75t_ $clock_flavour}]
 set pad_count 0
 
 # SRAM clock pins off the tree
@@ -138,7 +138,7 @@ foreach corner $corners {
 set root [$block findInst clkbuf_0_clk]
 lassign [pin_centre [$root findITerm A]] root_x root_y
 set port_net [[$root findITerm A] getNet]
-set trunk_cell BUFx16f_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_$clock_flavour
 set macro_root [add_clock_buffer clock_macro_root $macro_cell $root_x [expr {$root_y + 0.54}] $port_net {}]
 set group_span 100.0
 set stretch 110.0

@@ -6,3 +6,6 @@ set rtl_defines {}
 # 52% utilization and 5:1, with a row count of 4 modulo 8 for the macros' pin tracks.
 set core_width 522.558
 set core_rows 388
+
+# Clock tree cells: LVT
+set clock_flavour L

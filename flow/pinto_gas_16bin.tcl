@@ -6,3 +6,8 @@ set rtl_defines {PINTO_GAS_NUM_BINS=16}
 # 12-bin tile: 52% utilization, 5:1 and a row count of 4 modulo 8 (plan, floorplan section)
 set core_width 586.602
 set core_rows 436
+
+# Clock tree cells: SLVT. The strip is 64 um longer than the 12-bin tile's, and an LVT tree reached
+# 371 ps at the latest register at the slow corner before routing (344 ps extracted), against the
+# 350 ps limit; SLVT cells take 53 ps off that (runs, 16-bin clock tree).
+set clock_flavour SL
