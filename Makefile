@@ -140,11 +140,12 @@ unit-spill:
 
 # The sign-off bench may not reach inside the design, so the banks' clock gates are checked
 # by binding a monitor into the top-level bench here
-unit-clock-gate:
+unit-clock-gate: unit-clock-gate-12 unit-clock-gate-16
+unit-clock-gate-%:
 	@mkdir -p $(UNIT)
-	$(call run_sim,-f tests/clock_gate/files.f,pinto_gas_tb,+test=workload +seed=1,$(UNIT)/clock_gate.log)
-	@grep -q '^BENCH PASS' $(UNIT)/clock_gate.log && test `grep -c 'working cycles judged' $(UNIT)/clock_gate.log` -eq 4 \
-		|| { echo "clock gate check: no pass line, or not every bank judged"; exit 1; }
+	$(call run_sim,-f tests/clock_gate/files.f -D PINTO_GAS_NUM_BINS=$*,pinto_gas_tb,+test=workload +seed=1,$(UNIT)/clock_gate_$*.log)
+	@grep -q '^BENCH PASS' $(UNIT)/clock_gate_$*.log && test `grep -c 'working cycles judged' $(UNIT)/clock_gate_$*.log` -eq 4 \
+		|| { echo "clock gate check at $* bins: no pass line, or not every bank judged"; exit 1; }
 
 -include model/model.mk
 

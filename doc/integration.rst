@@ -196,3 +196,91 @@ addresses, and the banks' ports. The same holds for their power, which is the
 specification's figure rather than a characterised one, and for their clock
 pins, whose views carry no internal latency, so the pin arrival is taken as
 the array's clock.
+
+16-bin derivative
+-----------------
+
+The derivative ``pinto_gas_16bin`` is the same RTL with 16 bins, so a copy
+holds 16,384 vertices instead of 12,288 at the same rate of four pairs a cycle
+and one rank a cycle. Its ports, protocols, reset, clock, budgets, layers and
+scan ports are the 12-bin tile's, and everything above holds for it except the
+figures in this section. Its top module and GDS top cell keep the name
+``pinto_gas``, so a chip that places both tiles must rename one of them when it
+merges the netlists and the GDS. ``make TILE=pinto_gas_16bin views`` writes its
+hand-off views, with the same file names, to build/pinto_gas_16bin/be/handoff,
+and ``make TILE=pinto_gas_16bin handoff-check`` reads them back (96 port
+figures within tolerance, abstract matching the GDS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 12-bin tile
+     - 16-bin derivative
+   * - Die
+     - 524.72 x 106.92 um
+     - 588.76 x 119.88 um
+   * - Macros
+     - 12 bin buffers, 4 banks
+     - 16 bin buffers, 4 banks
+   * - ``clk`` on M5
+     - x = 262.38 um
+     - x = 294.40 um
+   * - North pins (397)
+     - x = 213.9 to 320.6 um
+     - x = 285.3 to 365.6 um
+   * - South pins (606)
+     - x = 199.7 to 325.1 um
+     - x = 199.7 to 389.1 um
+   * - West pins (33)
+     - y = 50.1 to 56.8 um
+     - y = 50.1 to 69.8 um
+   * - Clock tree cells
+     - LVT
+     - SLVT
+   * - Scan chains
+     - 16 of 799 or 800 flops
+     - 16 of 915 or 916 flops
+   * - Power on the workload, TT
+     - 104 mW
+     - 126 mW (SRAMs 110 mW)
+   * - Current on each rail at 0.7 V
+     - about 149 mA
+     - about 180 mA
+   * - Static drop inside the block, worse rail
+     - 1.26% (8.9 mV)
+     - 1.29% (9.0 mV)
+
+The pins keep their layers and pitches. The supply pins are again the M9
+straps, 1.6 um wide at a 10.8 um pitch, now over the longer die.
+
+Its registers sit at these insertion delays from the clock pin (final layout's
+clock tables at SS and FF, sign-off at TT). The tree is faster than the 12-bin
+tile's because its cells are SLVT, so a chip that places both must balance
+each to its own mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - SS
+     - 263.9
+     - 279.2
+     - 303.6
+   * - TT
+     -
+     - 214.8
+     -
+   * - FF
+     - 162.1
+     - 173.9
+     - 194.5
+
+Skew at the registers is 36 ps as sign-off measures it, and 72 ps over the
+registers and the SRAM clock pins, where the SRAMs lead the register mean by
+12 to 23 ps at FF and 25 to 47 ps at SS. The hand-off constraints carry the
+port budgets resolved at the clock pin with these means, as for the 12-bin
+tile.

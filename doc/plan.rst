@@ -10,7 +10,10 @@ accumulator banks and returns a new rank for each vertex of the slice. The
 tile is one flat block in ASAP7 at 800 MHz (1.25 ns). With ``NUM_BINS`` = 12,
 its only parameter, it has about 58,000 cells and 16 SRAM macros (12 bin
 buffers and 4 accumulator banks). The top module, the level and the sign-off
-configuration are all called ``pinto_gas``.
+configuration are all called ``pinto_gas``. A derivative with ``NUM_BINS`` =
+16 (20 macros, about 67,000 cells) is built and signed off beside it from the
+same RTL, as the level ``pinto_gas_16bin``; its own section below gives what
+differs.
 
 The ports, the packets, the arithmetic and the outcome wherever two requests meet
 are in the Pinto-GAS interface, which we don't repeat here. This document is the
@@ -127,7 +130,9 @@ two staging words of each bin and the column's share of the scatter bus. The
 rest, about 35,000 cells, is the ingress, the gather word buffer, the four
 accumulate pipelines and the apply unit. No allowed value gets down to 50,000,
 and 12 comes nearest. The tile is therefore built with 12 bins in three
-columns, and the figures below are for 12 bins.
+columns, and the figures below are for 12 bins. The configuration of 16 bins
+that the requirements plan is built beside it as a derivative, described in
+its own section below.
 
 A pass
 ------
@@ -1104,6 +1109,120 @@ limit, and the total about 31 mV, so the grid uses P = 5.4 um, with M8 and M9 at
 the M5 tracks and 12% of the M6 tracks. The chip's grid adds its drop above
 the M9 pins, and the 3% is this level's share.
 
+16-bin derivative
+-----------------
+
+The derivative is the configuration that the requirements plan for: 16 bins,
+so 16 bin buffers and the same 4 accumulator banks, 20 SRAM macros and 16,384
+vertices a tile, at the same rate of four pairs a cycle. It is the frozen RTL
+with ``NUM_BINS`` = 16. The top and the bench read the bin count from the
+define ``PINTO_GAS_NUM_BINS`` (12 when it is not given), and the derivative's
+design description sets it, so synthesis, equivalence, the bench, mutants and
+coverage all see 16 bins from the same sources. The 12-bin tile is built from
+the same files with no define, and gives release 1.0's netlist and final DEF
+byte for byte.
+
+Only a short settings file differs between the two tiles (``flow/pinto_gas.tcl``
+and ``flow/pinto_gas_16bin.tcl``): the build folder, the define, the outline and
+the flavour of the clock tree's cells. Every stage script queries the netlist
+for the macros and their count, so the same scripts lay out both tiles.
+
+Outline
+~~~~~~~
+
+The outline was derived once, from the derivative's first synthesis, by the
+rules of the 12-bin tile (52% utilization of cells and macros over the core,
+5:1, and a row count of 4 modulo 8), and is held as fixed figures in its
+settings. ``scripts/derive_outline.tcl`` does the arithmetic, and returns the
+frozen 12-bin outline from the 12-bin netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 12-bin tile
+     - 16-bin derivative
+   * - Standard cells of the synthesized netlist
+     - 8,669 um2 (59,047 cells)
+     - 9,886 um2 (66,880 cells)
+   * - Bin buffers
+     - 12, 18,673 um2
+     - 16, 24,897 um2
+   * - Accumulator banks
+     - 4, 1,124 um2
+     - 4, 1,124 um2
+   * - Core area, the sum over 0.52
+     - 54,742 um2
+     - 69,052 um2
+   * - Core height, sqrt(area / 5) to a row count of 4 modulo 8
+     - 104.76 um (388 rows)
+     - 117.72 um (436 rows)
+   * - Core width, area over height, to whole sites
+     - 522.558 um
+     - 586.602 um
+   * - Die, with a margin of 1.08 um on each side
+     - 524.72 x 106.92 um (56,103 um2)
+     - 588.76 x 119.88 um (70,581 um2)
+
+The derivative's die area is a ``die_area_um2`` goal of its sign-off
+configuration, and the floorplan check holds it to exactly this outline.
+
+Floorplan
+~~~~~~~~~
+
+The derivative has four bin columns, two on each side of the centre section,
+with the same pair orientations as the 12-bin tile. The centre section spans
+x = 194.6 to 394.1 um (199.5 um), and the bank row sits in its middle under the
+clock pin. The taller core leaves a channel of 24.1 um between the macro rows,
+against 11.2 um in the 12-bin tile. The pins keep their edges: fetch streams
+and ``clk`` north, router streams south, scan west. The pin placer put the
+north pins at x = 285.3 to 365.6 um and the south pins at 199.7 to 389.1 um,
+and ``clk`` is on M5 at x = 294.40 um, the north edge's midpoint.
+
+The longer strip puts the outer columns' read pins about 290 um from the
+centre register and spreads scatter over 16 staging groups. At placement, with
+ideal clocks, the gather read had 181 ps of slack at SS (281 ps in the 12-bin
+tile) and the scatter stages over 350 ps, so neither binds. The accumulate
+loop binds in both tiles (run record 16-bin derivative).
+
+Clock tree
+~~~~~~~~~~
+
+The derivative's tree is built like the 12-bin tile's, from the same script,
+but its buffers, the SRAM trunk and the SRAM padding are SLVT cells. With the
+12-bin tile's LVT cells the first layout reached 343.7 ps of insertion at SS,
+within 6.3 ps of the 350 ps limit, and ``g_bin[0]`` at the west end led the
+register mean at FF by only 3.2 ps. The tree's delay is almost all buffer
+delay, and the register spread was 40 ps at SS with the clock pin at the
+midpoint, so the cells, not the floorplan, set the insertion. The SLVT tree is
+9 levels deep and has about 860 buffers (1.0% of the cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - After routing, ps
+     - 12-bin (LVT)
+     - 16-bin (SLVT)
+     - Limit
+   * - Insertion delay at SS
+     - 325.3
+     - 303.6
+     - 350
+   * - Skew, registers and SRAM pins
+     - 75.3
+     - 71.6
+     - 80
+   * - SRAM pins ahead of the register mean at FF
+     - 16.9 to 28.1
+     - 11.9 to 22.7
+     - about 27
+   * - Largest clock slew at SS
+     - 82.4
+     - 70.8
+     -
+
 Protocol models
 ---------------
 
@@ -1168,7 +1287,8 @@ mutants.
      - Findings
    * - ``workload``
      - sustained traffic with all lanes in range and spills, the scatter and
-       gather rates against 3.99 pairs a cycle, the activity for power
+       gather rates against 3.99 pairs a cycle, the rank rate against one
+       vertex a cycle, the activity for power
      - DR-4, DR-6
    * - ``random``
      - random traffic, keep bits and stalls on all streams over several
@@ -1176,10 +1296,12 @@ mutants.
      -
    * - ``repeats``
      - a hub vertex in slot 0 of every word, repeats at distances 1 to 8 on one
-       vertex and on the other half of one word, four lanes in one bank
+       vertex and on the other half of one word, four lanes in one bank, with
+       the gather and rank rates
      - DR-5, DR-7
    * - ``lanes``
-     - lane i to bin i for four bins with spills, and its rate
+     - lane i to bin i for four bins with spills, and its scatter, gather and
+       rank rates
      - DR-6
    * - ``config``
      - ``bins_in_use`` of 0, ``NUM_BINS`` + 1 and 31, packets in a row and in
@@ -1203,7 +1325,25 @@ mutants.
      -
 
 All runs also check that ``edge_ready`` stays low from the accepted
-``edge_last`` to the final rank beat (R2-1). The other checks are:
+``edge_last`` to the final rank beat (R2-1).
+
+The ports show a bin's gather only at its two ends: its first refill beat and
+its first rank beat. The gather rate therefore counts every pair of each
+spilled bin, resident and refilled, over the cycles between those two beats
+less the pipeline's latency of 24 cycles. A refilled word reaches the centre
+register 4 cycles after its transfer, and a bin's first rank beat leaves 20
+cycles after its last word was there (both read from the RTL and the runs).
+Bins that never spill show no start at the ports and are left out; in
+``workload``, ``lanes`` and ``repeats`` every bin spills. The rank rate is 1,024
+vertices over the cycles from a bin's first to its last rank beat, with the
+last beat counted as four, summed over the bins, in the runs where the rank
+sink never stalls. The refill stream's own rate is still checked against 3.99.
+In ``workload`` the gather rate is 3.9922 pairs a cycle at 12 bins, whose bins
+hold 682 or 683 pairs (171 words, the last one partial), and 4.0000 at 16 bins.
+
+The bench takes the bin count from the same define as the RTL, and sign-off
+runs it, with mutants and coverage, at 12 bins for the tile and at 16 bins for
+the derivative. The other checks are:
 
 .. list-table::
    :header-rows: 1
@@ -1248,18 +1388,21 @@ All runs also check that ``edge_ready`` stays low from the accepted
        coverage, mutants
      - the sign-off command
 
-CI runs the bench on the RTL (with mutants, and coverage from RTL freeze at
-commit 921cd08), the
-flow through global placement, the equivalence of that netlist with the RTL, the
-early sign-off on the placed design and the floorplan check. ``make signoff``
-runs the whole sign-off and the scripts above from a clean checkout.
+CI runs, for both tiles, the bench on the RTL (with mutants, and coverage
+from RTL freeze at commit 921cd08), the flow through placement, the
+equivalence of that netlist with the RTL, the early sign-off on the placed
+design and the floorplan check. ``make signoff`` runs the whole sign-off and
+the scripts above for both tiles from a clean checkout.
 
 Known gaps
 ~~~~~~~~~~
 
-* The bench sees the gather only through the refill stream, so the gather rate
-  is the pairs of each bin's refill words over the cycles from its first to its
-  last refill beat, summed over the bins. Resident words are not in the figure.
+* The gather rate subtracts a pipeline latency of 24 cycles that was read from
+  the RTL. An added pipeline stage that loses no rate would fail the rate
+  checks, and a shorter pipeline would hide as many lost cycles a bin. Bins
+  that never spill are outside the figure, and the router's latency before a
+  bin's first refill beat is not in it. At 12 bins the workload passes with
+  one lost cycle in the pass and fails with two.
 * Two mutants survive the sign-off's mutant check. The half select of bank 0's
   write mask is proved redundant by induction on one bank with its register
   file, but only under the tile's port rule (no update within 4 cycles of an
@@ -1271,9 +1414,8 @@ Known gaps
 * The stop-mark worst case of ``flush_spill`` is reached through the present
   timing of the RTL; a change of that timing can stop the run from reaching it.
 * The spill-index bound of DR-9 is reached only in the unit bench
-  ``unit-spill``, which deposits the counter near 2^24 words. The rank rate of
-  one a cycle is not checked, and ``scan_out`` is checked only by the shift
-  simulation of the final netlist.
+  ``unit-spill``, which deposits the counter near 2^24 words. ``scan_out`` is
+  checked only by the shift simulation of the final netlist.
 * The drc check draws 117 of the die's 583 windows a run, favouring those with
   the most wires. Twenty draws covered 397 of them (run drc-windows); the
   other 186, mostly over the SRAMs and at the die's ends, were never checked.

@@ -139,4 +139,43 @@ run that decided something stands beside this table.
      - 0
      - 10,923
      - Release 1.0
-
+   * - synth-16bin
+     - 921cd08 with ``PINTO_GAS_NUM_BINS`` = 16
+     - synthesis
+     - -150 (ideal clock, fan-out wires)
+     - -13,281
+     -
+     -
+     -
+     - 9,886
+     - 16-bin derivative (outline)
+   * - 16bin-lvt
+     - same, flow of 9e5894b
+     - final database, GDS, own clock scripts
+     - +39.7 (ECO, extracted)
+     - 0
+     - +8.9 (ECO, FF)
+     -
+     - 0
+     -
+     - 16-bin derivative (first layout, insertion 343.7 ps)
+   * - 16bin-slvt (s16b)
+     - same, flow of 95044db
+     - full sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +42.0 (sign-off, extracted)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 326 tracks on 323 gcell edges at first routing, 452 on 444 after repair, all with free tracks
+     - 0
+     - 12,501
+     - 16-bin derivative (SLVT tree, insertion 303.6 ps)
+   * - bench-record (r12)
+     - 921cd08, bench of this record's commit
+     - ``signoff run --only bench --record`` on the 12-bin tile
+     -
+     -
+     -
+     -
+     -
+     -
+     - runs/signoff.csv (gather 3.9922, rank 1.0)
