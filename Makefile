@@ -143,7 +143,7 @@ unit-spill:
 unit-clock-gate: unit-clock-gate-12 unit-clock-gate-16
 unit-clock-gate-%:
 	@mkdir -p $(UNIT)
-	$(call run_sim,-f tests/clock_gate/files.f -D PINTO_GAS_NUM_BINS=$*,pinto_gas_tb,+test=workload +seed=1,$(UNIT)/clock_gate_$*.log)
+	$(call run_sim,tests/clock_gate/bins_$*.vh -f tests/clock_gate/files.f,pinto_gas_tb,+test=workload +seed=1,$(UNIT)/clock_gate_$*.log)
 	@grep -q '^BENCH PASS' $(UNIT)/clock_gate_$*.log && test `grep -c 'working cycles judged' $(UNIT)/clock_gate_$*.log` -eq 4 \
 		|| { echo "clock gate check at $* bins: no pass line, or not every bank judged"; exit 1; }
 
