@@ -179,3 +179,33 @@ run that decided something stands beside this table.
      -
      -
      - runs/signoff.csv (gather 3.9922, rank 1.0)
+   * - ci (release-1.1)
+     - commit 345404f, clean clone
+     - ``.ci/run`` with no ``HOME``: 14 passed, 0 failed, 14 min 56 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.1
+   * - release (release-1.1)
+     - 921cd08, commit 345404f, clean clone
+     - ``make signoff`` and ``signoff run --release`` for both tiles: SIGNOFF PASS, 28 passed each
+     - +51.3 (12-bin), +42.0 (16-bin), sign-off, extracted
+     - 0
+     - +9.5 (12-bin), +7.5 (16-bin), sign-off, FF
+     -
+     - 0
+     - 10,923 and 12,501
+     - Release 1.1
+   * - drc-16bin seeds 1 to 3
+     - layout of 95044db
+     - ``signoff run --only drc --seed N``, three side by side: stopped when the disk filled, none finished
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.1 (not run)
