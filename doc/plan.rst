@@ -1419,8 +1419,8 @@ Known gaps
 * The drc check draws 117 of the die's 583 windows a run, favouring those with
   the most wires. Twenty draws covered 397 of them (run drc-windows); the
   other 186, mostly over the SRAMs and at the die's ends, were never checked.
-* The derivative's drc check drew 142 of its 708 windows, in one draw; the
-  other 566 were never checked.
+* Five draws of the derivative's drc check (seeds 0 to 4) covered 328 of its
+  708 windows (run drc-windows); the other 380 were never checked.
 * The two tiles keep the top module and GDS cell name ``pinto_gas``, so a chip
   that places both must rename one.
 * The protocol models were written beside the RTL, not before it, and the bin

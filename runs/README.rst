@@ -209,3 +209,13 @@ run that decided something stands beside this table.
      -
      -
      - Release 1.1 (not run)
+   * - drc-16bin seeds 1 to 4
+     - layout of 95044db
+     - ``signoff run --only drc --seed N -j 3``, four side by side: every run PASS
+     -
+     -
+     -
+     -
+     - 0 beyond a stock block's
+     -
+     - DRC windows (328 of 708 with seed 0)

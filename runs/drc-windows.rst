@@ -155,3 +155,28 @@ distinct markers, all in those 13 rules, and no other:
 No marker of any other rule was found, so nothing was fixed in the flow. Each
 run's places are in its drc/violations.txt, which is not kept in the
 repository. Windows that were never drawn were not checked at all.
+
+16-bin derivative
+-----------------
+
+The derivative's die has 708 windows, and each run of the drc check draws 142.
+Its sign-off run s16b (seed 0) and four runs of ``signoff run --only drc
+--seed N -j 3`` (seeds 1 to 4, side by side, 32 to 34 minutes each) all
+passed. ``scripts/drc_coverage.py`` on the five:
+
+::
+
+   build/signoff/s16b/drc: 142 windows, 142 not drawn before, 142 of 708 so far, 78109 markers
+   build/drc/b16_seed1/drc: 142 windows, 83 not drawn before, 225 of 708 so far, 80377 markers
+   build/drc/b16_seed2/drc: 142 windows, 42 not drawn before, 267 of 708 so far, 81108 markers
+   build/drc/b16_seed3/drc: 142 windows, 35 not drawn before, 302 of 708 so far, 77878 markers
+   build/drc/b16_seed4/drc: 142 windows, 26 not drawn before, 328 of 708 so far, 77590 markers
+   drc coverage: 328 of 708 windows drawn, 380 never drawn
+
+Every marker lies in the 13 rules that stock blocks break too (GATE.S.1,
+LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1,
+V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V7.M8.AUX.2), as in the 12-bin tile. As
+there, each further draw adds fewer new windows, and the 380 windows never
+drawn were not checked. An earlier attempt at three draws, started beside the
+release runs, filled the disk and was stopped (release 1.1).
+
