@@ -1,7 +1,11 @@
 # Pinto-GAS functional mode
 
-# Main clock, 800 MHz
-create_clock -name clk -period 1250 [get_ports clk]
+# Main clock at the tile's period. Sessions that have not read the tile's settings name the
+# tile in TILE, and its settings are read here, so that the period stands in one place.
+if {![info exists ::clock_period]} {
+    namespace eval :: [list source [file join [file dirname [file dirname [file normalize [info script]]]] flow $::env(TILE).tcl]]
+}
+create_clock -name clk -period $::clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

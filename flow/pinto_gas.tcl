@@ -2,6 +2,9 @@
 set build_dir build
 set rtl_defines {}
 
+# Main clock period (ps), which the constraints take from here
+set clock_period 1250
+
 # Outline frozen with the RTL. The plan's floorplan section derives it from the frozen netlist at
 # 52% utilization and 5:1, with a row count of 4 modulo 8 for the macros' pin tracks.
 set core_width 522.558

@@ -1,5 +1,5 @@
 # 16-bin derivative with the vertex count (release 1.2), an ECO on the routed layout of release 1.1
-source flow/pinto_gas_16bin.tcl
+source [file join [file dirname [info script]] pinto_gas_16bin.tcl]
 set start_tile pinto_gas_16bin
 set start_build $build_dir
 set start_dir $build_dir/flow

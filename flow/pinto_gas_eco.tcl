@@ -1,5 +1,5 @@
 # 12-bin tile with the vertex count (release 1.2), an ECO on the routed layout of release 1.1
-source flow/pinto_gas.tcl
+source [file join [file dirname [info script]] pinto_gas.tcl]
 set start_tile pinto_gas
 set start_build $build_dir
 set start_dir $build_dir/flow

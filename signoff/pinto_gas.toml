@@ -11,10 +11,12 @@ gds = "build/flow/pinto_gas.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { TILE = "pinto_gas" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { TILE = "pinto_gas" }
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -11,10 +11,12 @@ gds = "build/pinto_gas_16bin/flow/pinto_gas.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { TILE = "pinto_gas_16bin" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { TILE = "pinto_gas_16bin" }
 
 [[macro]]
 name = "fakeram7_64x256"

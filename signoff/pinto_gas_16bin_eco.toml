@@ -29,10 +29,12 @@ max = 350
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { TILE = "pinto_gas_16bin_eco" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { TILE = "pinto_gas_16bin_eco" }
 
 [[macro]]
 name = "fakeram7_64x256"
