@@ -144,11 +144,43 @@ set pin_margin 5.0
 set north_region "top:[expr {$centre_lx + $pin_margin}]-[expr {$centre_ux - $pin_margin}]"
 set south_region "bottom:[expr {$centre_lx + $pin_margin}]-[expr {$centre_ux - $pin_margin}]"
 set scan_region "left:[expr {$row_y(south) + $macro_height + $macro_halo}]-[expr {$row_y(north) - $macro_halo}]"
-set_io_pin_constraint -pin_names [get_ports {edge_* rank_* rst_n}] -region $north_region
-set_io_pin_constraint -pin_names [get_ports {spill_* refill_*}] -region $south_region
-set_io_pin_constraint -pin_names [get_ports scan_*] -region $scan_region
-place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list [expr {$die_ux / 2}] $die_uy] -force_to_die_boundary
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+if {![info exists pin_def]} {
+    set_io_pin_constraint -pin_names [get_ports {edge_* rank_* rst_n}] -region $north_region
+    set_io_pin_constraint -pin_names [get_ports {spill_* refill_*}] -region $south_region
+    set_io_pin_constraint -pin_names [get_ports scan_*] -region $scan_region
+    place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list [expr {$die_ux / 2}] $die_uy] -force_to_die_boundary
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+} else {
+    # A drop-in takes every signal pin's layer, shape and status from the layout that it replaces,
+    # since the pin placer would order them afresh for a changed netlist
+    set stream [open $pin_def]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+        error "$pin_def has no units or no PINS section"
+    }
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $def_units}]
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set placed {}
+    foreach {-> name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline -- $pattern $pin_text] {
+        set bterm [$block findBTerm $name]
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL" || [dict exists $placed $name]} {
+            error "pin $name of $pin_def: no such port or layer, or named twice"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+            [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+        dict set placed $name 1
+    }
+    set signal_ports [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}}]
+    set missing [lmap name $signal_ports {expr {[dict exists $placed $name] ? [continue] : $name}}]
+    if {[llength $missing] || [regexp -all {\+ USE SIGNAL} $pin_text] != [dict size $placed]} {
+        error "pins of $pin_def: [dict size $placed] read of [regexp -all {\+ USE SIGNAL} $pin_text], ports without a pin: [lrange $missing 0 9]"
+    }
+    puts "Pins: [dict size $placed] placed from $pin_def"
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
