@@ -19,8 +19,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source [file join [file dirname [info script]] ports.sdc]
 
-# West edge, scan, at the functional budget
-set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" scan_*]
+# West edge, scan, at the functional budget. scan_en is constant in the functional mode and changes
+# with whole shift cycles around it, so a tile's settings may give its tree more of the period here.
+set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" scan_in*]
+set_input_delay {*}$outside -max $::scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" scan_*]
 set_output_delay {*}$outside -max 500 [get_ports -filter "direction == output" scan_*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" scan_*]

@@ -13,6 +13,12 @@ check_constraints
 buffer_ports -inputs -outputs
 repair_design
 
+# A speed grade's repair may spend more area on the period; the setting stays with the database
+if {[info exists speed_repair] && $speed_repair} {
+    source tools/layout_hooks.tcl
+    set_opt_config {*}$::speed_repair_options
+}
+
 # Setup, with SLVT open to the repair. Held back for a second pass, it was not taken at all
 # and the accumulate loop stayed 80 ps short.
 repair_timing -setup

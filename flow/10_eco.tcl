@@ -44,7 +44,7 @@ if {$misses} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  unset_dont_use $hold_cells
   # Hold is repaired here for the first time since the clock tree, with 5 ps kept for the
   # difference between this extraction and sign-off's.
   repair_timing -hold -hold_margin 5

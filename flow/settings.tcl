@@ -62,8 +62,11 @@ proc read_corner_libraries {} {
     }
 }
 
-# Constraints
+# Constraints. The layout times scan_en against the clock with this input delay (ps).
 set flow_sdc constraints/flow.sdc
+if {![info exists scan_enable_delay]} {
+    set scan_enable_delay 500
+}
 
 # A name in the constraints that matches nothing stops the stage
 proc read_flow_sdc {} {
@@ -86,7 +89,10 @@ proc check_constraints {} {
 # Synthesis, LVT first, since the first library sets the units. The xp cells crowd their pins,
 # DFFHQx4 has no scan twin, and the scan flops come in at the scan swap.
 set synth_libs [concat [cell_libs L SS] [cell_libs R SS] $macro_libs]
-set synth_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_*}
+if {![info exists extra_dont_use]} {
+    set extra_dont_use {}
+}
+set synth_dont_use [concat {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_*} $extra_dont_use]
 
 # Floorplan
 set site asap7sc7p5t
@@ -136,4 +142,9 @@ set m9_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
 
 # Placement
 set place_density 0.60
-set place_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
+set place_dont_use [concat {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*} $extra_dont_use]
+
+# Hold buffers, which the dont-use list above bars outside hold repair
+if {![info exists hold_cells]} {
+    set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+}
