@@ -1,9 +1,10 @@
 # Pinto-GAS: synthesis, layout, checks and sign-off
 
-# Tiles: pinto_gas (12 bins, release 1.0), pinto_gas_16bin (the 16-bin derivative), and the two with
+# Tiles: pinto_gas (12 bins, release 1.0), pinto_gas_16bin (the 16-bin derivative), the two with
 # the vertex count of release 1.2, pinto_gas_eco and pinto_gas_16bin_eco, which are ECOs on the first
-# two's routed layouts. TILE selects one; without it, each tile target runs for all four in turn.
-TILES = pinto_gas pinto_gas_16bin pinto_gas_eco pinto_gas_16bin_eco
+# two's routed layouts, and pinto_gas_900, the 12-bin tile with the vertex count at 900 MHz, laid
+# out afresh (release 1.3). TILE selects one; without it, each tile target runs for all five in turn.
+TILES = pinto_gas pinto_gas_16bin pinto_gas_eco pinto_gas_16bin_eco pinto_gas_900
 TILE_TARGETS = all synth floorplan scan-swap power-grid global-place scan-stitch place picture early \
 	equivalence check-floorplan check-rtl cts route eco fill final gds views signoff-scripts handoff-sdc \
 	handoff-check signoff clean
@@ -49,6 +50,15 @@ ifneq ($(START_TILE),)
 include eco/eco.mk
 endif
 
+# A tile from patched RTL, whose pins come from another tile's layout
+ifeq ($(origin RTL_PATCHES),undefined)
+RTL_PATCHES := $(call TILE_QUERY,expr {[info exists rtl_patches] ? $$rtl_patches : ""})
+endif
+PIN_DEF := $(call TILE_QUERY,expr {[info exists pin_def] ? $$pin_def : ""})
+ifneq ($(RTL_PATCHES),)
+include grade/grade.mk
+endif
+
 # Synthesis
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl flow/settings.tcl $(TILE_SETTINGS) constraints/flow.sdc constraints/ports.sdc $(SYNTH_INPUTS)))
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
@@ -58,7 +68,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # Layout stages, each from the database of the one before
 STAGES = 01_floorplan 02_scan_swap 03_power_grid 04_global_place 05_scan_stitch 06_place_repair
-STAGE_INPUT_01_floorplan = $(SYNTH_DIR)/$(DESIGN).v
+STAGE_INPUT_01_floorplan = $(SYNTH_DIR)/$(DESIGN).v $(PIN_DEF)
 STAGE_INPUT_02_scan_swap = $(FLOW)/01_floorplan.odb
 STAGE_INPUT_03_power_grid = $(FLOW)/02_scan_swap.odb
 STAGE_INPUT_04_global_place = $(FLOW)/03_power_grid.odb
@@ -173,6 +183,10 @@ unit-eco-clock-gate-%:
 		|| { echo "clock gate check of the changed design at $* bins: no pass line, or not every bank judged"; exit 1; }
 
 -include model/model.mk
+
+# The speed grade's checks against release 1.2: bench with the configuration hold monitor, miters and
+# the scatter front's equivalence
+-include grade/checks.mk
 
 # Surviving mutants of the sign-off: each mutated copy is made from its patch, then proved
 # equivalent to the RTL or told apart from it (tests/mutants/README.rst)

@@ -1,0 +1,25 @@
+# The speed grade's RTL and bench: rtl/ and tb/ with the tile's patches applied in order, in a copy
+# in the tile's build folder. The copy is made again whenever a patch or a file it starts from changes.
+
+PATCHED_SRC = $(BUILD)/src
+RELEASE_RTL := $(RTL)
+RTL = $(addprefix $(PATCHED_SRC)/,$(RELEASE_RTL))
+PATCHED_SOURCE_HASH := $(shell cat $(RELEASE_RTL) tb/pinto_gas_tb.sv $(RTL_PATCHES) | sha256sum | cut -c1-16)
+
+.PHONY: patched-source
+$(PATCHED_SRC)/applied.$(PATCHED_SOURCE_HASH): $(RTL_PATCHES)
+	rm -rf $(PATCHED_SRC)
+	mkdir -p $(PATCHED_SRC)
+	cp -r rtl tb $(PATCHED_SRC)/
+	for patch in $(RTL_PATCHES); do patch -s -p1 -d $(PATCHED_SRC) < $$patch || exit 1; done
+	touch $@
+$(RTL) $(PATCHED_SRC)/tb/pinto_gas_tb.sv: $(PATCHED_SRC)/applied.$(PATCHED_SOURCE_HASH) ;
+patched-source: $(RTL)
+
+# The pins come from release 1.1's layout of the pin tile, which is rebuilt from committed files
+$(PIN_DEF): pin-start ;
+.PHONY: pin-start
+pin-start:
+	$(MAKE) --no-print-directory TILE=$(call TILE_QUERY,set pin_tile) RTL_PATCHES= final
+	@echo "$(call TILE_QUERY,set pin_def_sha256)  $(PIN_DEF)" | sha256sum --check --quiet \
+		|| { echo "$(PIN_DEF) is not release 1.1's layout"; exit 1; }
