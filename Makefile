@@ -184,9 +184,6 @@ unit-eco-clock-gate-%:
 
 -include model/model.mk
 
-# The speed grade's checks against release 1.2: bench with the configuration hold monitor, miters and
-# the scatter front's equivalence
--include grade/checks.mk
 
 # Surviving mutants of the sign-off: each mutated copy is made from its patch, then proved
 # equivalent to the RTL or told apart from it (tests/mutants/README.rst)

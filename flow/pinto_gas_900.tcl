@@ -18,8 +18,8 @@ set speed_repair 1
 # scan_en at 0 in the functional mode and times it in shift at 10 ns.
 set scan_enable_delay 0
 
-# Release 1.2's RTL, then the grade's own changes, applied in that order to a copy of rtl/ and tb/
-set rtl_patches {eco/vertex_count.patch grade/pinto_gas_900.patch}
+# Release 1.2's RTL and bench, the vertex count patch applied to a copy of rtl/ and tb/
+set rtl_patches {eco/vertex_count.patch}
 
 # Every signal pin from release 1.1's layout of the 12-bin tile, whose pins release 1.2 keeps
 set pin_tile pinto_gas
