@@ -1322,8 +1322,163 @@ buffers the flag's fan-out of 32 and the configuration's long wires to apply,
 about 10 more. That gives 189 + 2 + 43 + 104 + 10 = 348, and the bound is 350.
 No start cell may move (``cells_moved`` 0).
 
-Protocol models
----------------
+Speed grade at 900 MHz (release 1.3)
+------------------------------------
+
+A faster grade of the accelerator needs the 12-bin tile with the vertex count
+at 900 MHz (1.111 ns) as a drop-in: the same die, pins, layers and pin order,
+and release 1.2's function. It is laid out afresh by the full flow as the level
+``pinto_gas_900``. Every other target is the 12-bin tile's. The period stands
+once, in the tile's settings, and the constraints read it from there.
+
+Budgets
+~~~~~~~
+
+At 1.111 ns every budget of section Timing budgets shrinks by 139 ps, because the
+port delays and the uncertainty stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - At 1.111 ns
+     - At 1.25 ns
+   * - Register to register, less uncertainty
+     - 1.081 ns
+     - 1.220 ns
+   * - ``edge_valid``, ``edge_last``, ``rank_ready`` into their registers
+     - 1.111 - 0.50 - 0.03 = 0.581 ns
+     - 0.720 ns
+   * - ``spill_ready``, ``refill_req_ready`` into their registers
+     - 1.111 - 0.65 - 0.03 = 0.431 ns
+     - 0.570 ns
+   * - Register to a north output
+     - 0.581 ns
+     - 0.720 ns
+   * - Register to a south output
+     - 0.431 ns
+     - 0.570 ns
+   * - Gather read, SRAM clock to the centre register (lead 25 ps, SRAM
+       clock to output 240 ps with its derate, setup 30 ps)
+     - 1.111 - 0.03 - 0.24 + 0.025 - 0.03 = 0.836 ns
+     - 0.975 ns
+
+The gather read used about 700 ps at 800 MHz, so it keeps over 100 ps. Outputs
+come straight from registers and take under 250 ps.
+
+Path classes at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed 12-bin tile (the vertex count ECO), read at 1.111 ns at SS
+with the flow's extraction, fails in these classes. ``scripts/path_classes.tcl``
+groups the endpoints. Its ``scan_enable`` class exists only in the layout
+constraints, which time ``scan_en`` at the functional budget so that the shift
+paths are repaired too. Sign-off holds ``scan_en`` at 0 in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ps)
+     - Fix
+   * - Accumulate loops of the four banks (into ``result_sum``)
+     - 124
+     - -103
+     - repair with SLVT, since the loop is one FP32 addition a cycle by design
+   * - ``edge_valid`` into the head and skid registers (512 loads)
+     - 37
+     - -83
+     - its tree built by repair from the pin, the registers next to it
+   * - ``spill_ready`` into the spill word and ``count``
+     - 44
+     - -83
+     - as for ``edge_valid``
+   * - Apply, stage 1 (``sum`` and ``cfg_damping`` into the partial products)
+     - 33
+     - -63
+     - planned: logic moved into stage 2 (RTL)
+   * - Apply, stage 2 and stage 3
+     - 0
+     - +89 and +145
+     - planned: take the logic of stages 1 and 4
+   * - Apply, adder (``product`` and ``cfg_teleport`` into ``rank``)
+     - 31
+     - -95
+     - planned: logic moved into stage 3 (RTL)
+   * - ``cfg_base`` into ``lane_slot`` and the bin counts
+     - 14
+     - -46
+     - planned: a copy of the active base in bin select (RTL)
+   * - ``buffer_empty`` into ``route``
+     - 14
+     - -42
+     - repair, SLVT where needed
+   * - Vertex count's phantom compare (into ``sum_phantom``)
+     - 0
+     - +2
+     - repair, SLVT where needed
+   * - ``scan_en`` (layout constraints only)
+     - 1,253
+     - -81
+     - the whole period for its tree in the layout (below)
+
+Apply is one class, because its configuration registers sit 10 to 30 um from
+the paths they start, and the paths that start inside apply have the same
+slack. Local copies of ``cfg_teleport`` or ``cfg_damping`` would leave them
+failing. The four stages have -63, +89, +145 and -95 ps, about +76 ps
+together, so moving logic from the first stage into the second and from the
+adder into the third would close all four at the same latency. Bin select's
+base is different. Its register is about 60 um away in the ingress, so a local
+copy, loaded exactly when the active base is, would take the wire off the path.
+
+These figures come from a layout repaired for 1.25 ns. The grade's own layout
+is repaired for 1.111 ns, and each RTL change is made only if the grade's
+placed timing still asks for it. It does not. Laid out with release 1.2's RTL,
+the grade's apply stages have +76, +242 and +77 ps at placement (stage 3 has
+over a quarter of the period), bin select's base +82 ps, and the worst path of
+the tile, an accumulate loop, +72 ps. The rebalanced apply and the base copy
+were built and checked as a patch, and moved neither the worst path nor
+apply's routed slack, while they doubled the SLVT cells (run speed-grade-900).
+The grade therefore keeps release 1.2's RTL.
+
+The one change that the grade needed is in the layout constraints. They time
+``scan_en`` against the clock so that shift paths get hold repair, and at the
+functional budget of 500 ps its tree of about 14,000 loads had about 530 ps to
+cross the die. Repair then spent its effort on that tree and stopped 35 ps
+short on it, and left the accumulate loops short as well. The grade gives the
+tree the whole period in the layout (an input delay of 0). ``scan_en`` is
+constant in the functional mode and changes with whole shift cycles around it,
+and sign-off times it in the shift mode at 10 ns with its 2 ns budget.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The grade is synthesized and repaired in LVT, and repair may use SLVT for the
+paths that need it, within 28% of the cells. Setup repair is allowed to spend
+more area on the period than in the 12-bin tile, since the core is half
+empty. RVT is kept out of synthesis and
+repair, hold buffers included (it stays loaded for the port drivers of the
+constraints), so no RVT cell can sit on a path within 100 ps of the worst. The
+first layout let hold repair take RVT buffers, and 15 of them sat on input
+paths within 100 ps of the worst, which an own check (``scripts/vt_paths.tcl``)
+found. The clock tree is LVT, as in the 12-bin tile,
+unless insertion needs SLVT. The leakage that LVT costs against the 12-bin
+tile's mix is given in the integration notes.
+
+Drop-in
+~~~~~~~
+
+The floorplan is the 12-bin tile's. Every signal pin, ``clk`` included, takes
+its layer, shape and status from release 1.1's final DEF of the 12-bin tile,
+whose pins release 1.2 keeps, so a changed netlist cannot reorder them. The
+stage stops on a port without a pin or a pin without a port. The sign-off
+configuration's frozen table holds ports, pins, pin order and outline against
+the same DEF, and ``make views`` compares the grade's abstract with release
+1.2's 12-bin abstract.
+
 Protocol models
 ---------------
 

@@ -68,6 +68,25 @@ $(BACKEND)/view_changes_%.tsv: $(HANDOFF)/$(DESIGN).lef scripts/view_changes.py
 	python3 scripts/view_changes.py $(START_HANDOFF)/$(DESIGN)_$*.lib $(HANDOFF)/$(DESIGN)_$*.lib --table $@
 endif
 
+# A drop-in's views against those of the tile that it replaces: the outline and pins of the abstract
+# must be equal, and each port arc's change is tabled
+VIEW_REFERENCE := $(call TILE_QUERY,expr {[info exists view_reference] ? $$view_reference : ""})
+ifneq ($(VIEW_REFERENCE),)
+REFERENCE_HANDOFF := $(shell echo 'source flow/$(VIEW_REFERENCE).tcl; puts $$build_dir' | tclsh)/be/handoff
+views: $(BACKEND)/view_changes_slow.tsv $(BACKEND)/view_changes_fast.tsv $(BACKEND)/lef_compare.txt
+$(BACKEND)/lef_compare.txt: $(HANDOFF)/$(DESIGN).lef scripts/lef_compare.py
+	$(MAKE) --no-print-directory TILE=$(VIEW_REFERENCE) RTL_PATCHES= views
+	python3 scripts/lef_compare.py $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef > $@.new \
+		|| { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+$(BACKEND)/view_changes_%.tsv: $(HANDOFF)/$(DESIGN).lef scripts/view_changes.py $(BACKEND)/lef_compare.txt
+	python3 scripts/view_changes.py $(REFERENCE_HANDOFF)/$(DESIGN)_$*.lib $(HANDOFF)/$(DESIGN)_$*.lib --table $@
+endif
+
+# A tile that keeps RVT off its critical paths names the margin from the worst path (ps)
+RVT_MARGIN := $(call TILE_QUERY,expr {[info exists rvt_margin] ? $$rvt_margin : ""})
+
 # The project's own checks, after the sign-off command. Every script runs, and any FAIL fails the target.
 $(CHECKS)/clock_%.tsv: $(FINAL_FILES) scripts/clock_network.tcl
 	@mkdir -p $(CHECKS)
@@ -89,6 +108,11 @@ signoff-scripts: $(FINAL_FILES)
 			> $(CHECKS)/$$script.log 2>&1 || status=1; \
 		tail -1 $(CHECKS)/$$script.log; \
 	done; \
+	if [ -n "$(RVT_MARGIN)" ]; then \
+		TILE=$(TILE) RVT_MARGIN=$(RVT_MARGIN) OUT=$(CHECKS)/slvt_classes.tsv NETLIST=$(FLOW)/$(DESIGN).final.v \
+			SPEF=$(FLOW)/$(DESIGN).slow.spef sta -no_splash -exit scripts/vt_paths.tcl > $(CHECKS)/vt_paths.log 2>&1 || status=1; \
+		tail -1 $(CHECKS)/vt_paths.log; \
+	fi; \
 	for bench in scan_shift reset_unknowns; do \
 		rm -rf $(CHECKS)/$$bench; \
 		tclsh scripts/$$bench.tcl bench $(FLOW)/$(DESIGN).final.v $(CHECKS)/$$bench > $(CHECKS)/$$bench.log 2>&1 || status=1; \
