@@ -186,7 +186,7 @@ estimate_parasitics -placement
 # of the latest register. Routing has made the latest registers up to 34 ps later than estimated here,
 # and the rest of the 80 ps skew limit is kept for that.
 set macro_lead 27.0
-set slow_spread 55.0
+set slow_spread $macro_slow_spread
 set fast_mean [mean [dict values [register_arrivals fast]]]
 set slow_latest [tcl::mathfunc::max {*}[dict values [register_arrivals slow]]]
 set target [expr {$fast_mean - $macro_lead}]

@@ -10,6 +10,11 @@ set extra_dont_use {*_ASAP7_75t_R}
 set rvt_margin 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# SRAM branches padded from 45 ps ahead of the latest register at SS, not 55: after routing the
+# SRAM trunk came out 20 ps faster and the latest registers 10 ps later than estimated, and five bin
+# buffers' clocks ended up to 82.3 ps ahead of the latest register, against the 80 ps skew limit
+set macro_slow_spread 45.0
+
 # Setup repair spends more area on the period
 set speed_repair 1
 

@@ -144,6 +144,12 @@ set m9_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
 set place_density 0.60
 set place_dont_use [concat {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*} $extra_dont_use]
 
+# Clock tree: an SRAM branch is padded while its pin is more than this far (ps) ahead of the latest
+# register at the slow corner, as the placement estimate has it
+if {![info exists macro_slow_spread]} {
+    set macro_slow_spread 55.0
+}
+
 # Hold buffers, which the dont-use list above bars outside hold repair
 if {![info exists hold_cells]} {
     set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
