@@ -300,7 +300,63 @@ These cases were found.
        undecided point fails.
      - The changed RTL is synthesized with the operators built as in the start
        tile's netlist (118 of 124 operators), and the mask stays outside the
-       adder's and multiplier's cones. ``equiv`` and ``rtl`` ran on the placed
-       ECO before routing.
-     - run eco-vertex-count
+       adder's and multiplier's cones. Before routing, ``equiv`` and ``rtl``
+       ran only on earlier placed versions. The 12-bin run checked the first
+       version, with the mask ahead of the rank register (12,834 registers
+       against the release's 12,835). The 16-bin run checked the third
+       version, which has the released RTL and netlist but differs from the
+       released placed layout in the input net of one hold buffer on chain
+       0's scan path. The
+       released placed ECOs were never checked before routing. The release's
+       sign-off ran both checks on the routed ECOs, with ``scan_en`` at 0.
+       ``equiv`` proved every output, register and macro input equal to the
+       resynthesized netlist, and ``rtl`` the same against the changed RTL,
+       apart from 60 multiplier points per tile that rest on 64 random runs
+       of 20,000 cycles with no difference.
+     - runs eco-vertex-count and release-1.2
 
+
+Speed grade review (release 1.3)
+--------------------------------
+
+The plan of the 900 MHz grade was reviewed by recomputing its budgets at
+1.111 ns against the 12-bin tile's slow-corner reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - The configuration paths into apply are logic, not distance.
+       ``cfg_teleport`` into ``rank`` (12 endpoints, -59 ps at 900 MHz) and
+       ``cfg_damping`` into the partial products (14, -39 ps) start 10 to
+       30 um from their endpoints, and paths that start inside apply have the
+       same slack (``sum`` into the partial products, 9 endpoints, -40 ps;
+       ``product`` into ``rank``, 19, -69 ps). Local copies would leave them
+       failing.
+     - Apply is one class in the plan, to be closed by moving logic between its
+       four stages at the same latency, and a local copy only for ``base``
+       into bin select. The change was built as a patch and checked. The
+       grade's own placed timing with release 1.2's RTL has apply's stages at
+       +76, +242 and +77 ps (stage 3 beyond a quarter of the period) and the
+       base into bin select at +82 ps, against +72 ps for the tile's worst
+       path, so no report asks for the change and the grade keeps release
+       1.2's RTL. Each apply stage's worst slack, with and without the patch,
+       is in the run record.
+     - run speed-grade-900 (placed and routed timing at SS by path class)
+   * - SG-2
+     - The drop-in is not held by the limits. Die area alone passes a die of
+       another shape or a reordered edge, and the floorplan placed every pin
+       but ``clk`` by the pin placer, which orders them afresh for a changed
+       netlist.
+     - The floorplan takes every signal pin's layer, shape and status from
+       release 1.1's final DEF of the 12-bin tile and stops on a port without
+       a pin. The sign-off configuration's frozen table keeps ports, pins,
+       pin order and outline against that DEF, and ``make views`` holds the
+       abstract's outline and pins to release 1.2's 12-bin LEF.
+     - the grade's frozen check and LEF comparison (runs speed-grade-900 and
+       release-1.3)

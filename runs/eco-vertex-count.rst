@@ -118,12 +118,46 @@ the stage's clock check gave release 1.1's skew and insertion in both tiles
 (75.3 and 325.3 ps, 71.6 and 303.6 ps), with the start's parasitics for the old
 wires and none for the new; after routing they moved by 0.3 ps at most.
 
-Checks on the placed ECO, before routing, with ``-D stage=15_eco_placed``:
-``equiv`` passed in both tiles against the resynthesized netlist (6 of 6
-items, 155 s and 175 s), and ``rtl`` in the 12-bin tile (7 of 7, 361 s), with
-60 compare points of the multiplier resting on random cycles as in release
-1.1. Those runs were on the versions before the mask moved; the final layouts'
-``equiv`` and ``rtl`` ran in the full sign-off.
+Checks on the placed ECO, before routing, with ``-D stage=15_eco_placed``,
+passed in both tiles: ``equiv`` against the resynthesized netlist (6 of 6
+items, 155 s and 175 s) and ``rtl`` against the changed RTL (7 of 7, 361 s and
+425 s), with 60 compare points of the multiplier resting on random cycles as
+in release 1.1. Neither run checked the released placed layout. Their inputs,
+as each run's report.json lists them, against the release's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Started
+     - ``apply_unit.v`` after the patch
+     - Placed DEF
+     - Registers compared
+     - Version
+   * - 12-bin
+     - 05:18, before the first ECO commit (7925d3d, 05:51)
+     - 34f179a7... (released 27f410fe...)
+     - 6db4cc00... (released 611fee5d...)
+     - 12,834 (released 12,835)
+     - first, mask ahead of the rank register
+   * - 16-bin
+     - 05:51, after c444d4f and before b670fc4 (07:02)
+     - 27f410fe..., as released
+     - 6eb12e34... (released a0c8c36d...)
+     - 14,688, as released
+     - third
+
+Every committed patch already puts the mask behind the register, and the
+12-bin run's placed DEF has neither the phantom flag register nor the masked
+rank nets. The 16-bin run had the released RTL and netlist. Its placed DEF
+differs from the released one in a single connection, where the hold buffer
+``hold14957`` in front of chain 0's scan input reads the masked net of rank
+bit 14 instead of the register's QN net (the break that b670fc4 fixed). Both
+checks hold ``scan_en`` at 0 and so never compare that path. The released ECOs
+were checked by ``equiv`` and ``rtl`` only after routing, in the full sign-off
+of run release-1.2, which proved every output, register and macro input of
+the final layouts (12,835 and 14,688 registers) equal to the resynthesized
+netlist, and to the changed RTL apart from the same 60 multiplier points.
 
 Run time
 --------

@@ -72,7 +72,58 @@ never committed.
      - a wrong SHA-256 for the start DEF
      - FAIL, the start is not release 1.1's layout
    * - Clock check before routing (ECO stage)
-     - the skew script above on the placed netlist; the stage's stop on that
-       script's failure was not exercised, since no placed ECO went past the
-       limits
-     - not run on a bad input
+     - a copy of the 12-bin ECO's placed netlist with eight BUFx2 between
+       the apply leaf buffer ``eco_vc_clkbuf_apply`` and its parent net
+     - FAIL, skew 231.7 ps, insertion 481.7 ps, and the stage stopped (the
+       clock before routing is outside its limits); on the untouched netlist
+       PASS, 75.3 and 325.3 ps
+   * - Test of that stop (``tests/eco_clock/clock_before_routing.tcl``)
+     - one buffer instead of eight, which leaves skew and insertion as they
+       were
+     - FAIL, the stage did not stop on its limits, exit 1
+   * - Pins of a drop-in (floorplan stage, ``pin_def``)
+     - release 1.1's 12-bin final DEF with the ``edge_valid`` pin deleted
+     - FAIL, 1035 pins read, ports without a pin: ``edge_valid``, and the
+       stage stopped
+   * - Abstract against the one it replaces (``scripts/lef_compare.py``)
+     - release 1.2's 12-bin LEF with ``clk``'s rectangle moved by 8 nm; with
+       the height changed to 107.19 um; an empty file
+     - FAIL, 1 pin changed (``clk``); FAIL, SIZE differs; exit 1, no MACRO
+       block
+   * - Threshold voltage on critical paths (``scripts/vt_paths.tcl``)
+     - the grade's layout g2 (run speed-grade-900), whose hold repair took RVT
+       buffers
+     - FAIL, 15 RVT cells on setup paths within 100 ps of the worst
+
+Clock check before routing
+--------------------------
+
+The ECO stage's clock block was run outside the stage, so that the released
+ECO layouts stay as they are. ``tests/eco_clock/clock_before_routing.tcl``
+reads the block from ``eco/vertex_count.tcl`` (from its "Clock before
+routing" comment up to the repair) and evaluates it unchanged in a fresh
+interpreter, with ``results`` pointing to a scratch folder under
+build/eco_clock. The block starts the four sessions of
+``sta -no_splash -exit scripts/clock_network.tcl`` (func and shift, slow and
+fast, on the start's SPEF) and then ``tclsh scripts/clock_skew.tcl``, as in
+the stage. It ran once on a copy of ``build/pinto_gas_eco/flow/pinto_gas.placed.v``
+and once on a copy with the delay buffers, which the test writes itself:
+
+::
+
+   tclsh tests/eco_clock/clock_before_routing.tcl pinto_gas_eco      # 8 buffers, 2 min 48 s
+   tclsh tests/eco_clock/clock_before_routing.tcl pinto_gas_eco 1    # 1 buffer, 2 min 40 s
+
+With eight buffers the latest register arrival at SS went from 325.3 to 481.7 ps:
+
+::
+
+   func   slow     12835     285.7     305.3     481.7      20     250.0     284.1    231.7      481.7
+   FAIL clock skew 231.7 ps (limit 80), insertion delay 481.7 ps (limit 350), worst over the modes and corners
+   late_leaf: stage stopped (the clock before routing is outside its limits)
+   PASS eco clock check on pinto_gas_eco: passes on the placed netlist, stops on the late leaf
+
+The test also fails when a session writes no clock table, when the skew
+script stops on a missing table rather than on its limits, or when the delay
+buffers are not on the clock network. None of these was run. Only the 12-bin
+ECO was tried, and the test is not in CI.
