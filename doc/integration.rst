@@ -385,3 +385,147 @@ The largest, ``refill_data[12]`` in the 16-bin tile, still meets its budget,
 and the hand-off read-back of each ECO tile passes against flat timing of the
 same netlist (run eco-vertex-count). Register insertion, skew and power are in
 that run record; they move by under 1 ps and under 1 mW.
+
+Release 1.3: the 900 MHz grade
+------------------------------
+
+``pinto_gas_900`` is the 12-bin tile with the vertex count at 900 MHz (a
+period of 1.111 ns). It drops into the 12-bin tile's place: its function,
+ports, protocols, reset, port budgets (500 ps north, 650 ps south), layers,
+scan ports and die are release 1.2's 12-bin tile's, and ``make views`` checks
+that its abstract's outline and pins equal release 1.2's 12-bin LEF. The
+abstract is in fact equal byte for byte, obstructions included, since both
+block every metal up to M8 over the whole die and leave M9 to the supply pins.
+``make TILE=pinto_gas_900 views`` writes the grade's hand-off views, with the
+same file names, to build/pinto_gas_900/be/handoff, and the top module keeps
+the name ``pinto_gas``.
+
+The grade is laid out afresh from release 1.2's RTL, so the cells, the clock
+tree and the port timing differ from the 800 MHz views. ``make views`` tables
+every arc against release 1.2's 12-bin views (view_changes_slow.tsv and
+view_changes_fast.tsv beside the grade's hand-off folder). A positive figure
+is later, which for setup and output delay uses more of the budget and for hold
+less. Most arcs got faster, because the grade is LVT where the 12-bin tile is
+mostly RVT, but some outputs and refill inputs are later and must be read
+against the budgets, which the grade meets at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and arc
+     - SS (ps)
+     - FF (ps)
+   * - ``edge_data`` setup and hold
+     - -181.8 to +14.5, -37.0 to +104.5
+     - -77.0 to +32.5, -35.4 to +30.2
+   * - ``edge_valid``, ``edge_last``, ``edge_cfg``, ``edge_keep``, ``rst_n`` setup
+     - -230.1 to -70.1
+     - -83.1 to -7.6
+   * - the same, hold
+     - +20.4 to +62.8
+     - +2.2 to +14.1
+   * - ``edge_ready`` output
+     - -94.9 to -76.8
+     - -35.6 to -32.6
+   * - ``rank_data`` output
+     - -103.8 to +105.0
+     - -24.9 to +71.5
+   * - ``rank_valid``, ``rank_last`` output
+     - -87.9 to -45.4
+     - -15.3 to -1.6
+   * - ``rank_ready`` setup and hold
+     - -35.1 to -25.2, -29.0 to +5.1
+     - -10.4 to -5.3, -10.6 to +3.5
+   * - ``spill_data``, ``spill_index``, ``spill_bin`` output
+     - -258.3 to +50.9
+     - -104.9 to +39.9
+   * - ``spill_valid`` output
+     - -105.4 to -78.3
+     - -36.5 to -32.2
+   * - ``spill_ready`` setup and hold
+     - -187.3 to -182.1, +25.4 to +35.4
+     - -94.2 to -92.9, +6.7 to +8.8
+   * - ``refill_data``, ``refill_index``, ``refill_bin`` setup
+     - -170.5 to +72.5
+     - -61.5 to +36.1
+   * - the same, hold
+     - -80.6 to +123.9
+     - -37.5 to +40.1
+   * - ``refill_valid``, ``refill_req_ready`` setup and hold
+     - -147.8 to -122.0, +63.6 to +84.8
+     - -57.0 to -45.4, +15.5 to +26.0
+   * - ``refill_ready``, ``refill_req_*`` output
+     - -107.4 to +26.6
+     - -37.5 to +21.1
+   * - ``scan_in`` setup and hold
+     - -99.7 to +5.8, +0.7 to +84.8
+     - -39.6 to +15.0, -11.6 to +20.2
+   * - ``scan_out`` output
+     - -112.2 to -44.7
+     - -48.4 to -9.4
+   * - ``clk`` insertion (clock tree path)
+     - -4.6 to -0.2
+     - -10.6 to -3.0
+   * - Minimum period of the model
+     - -239.9 (974 ps)
+     - -110.8 (741 ps)
+
+Its registers sit at these insertion delays from the clock pin (the final
+layout's clock tables). Skew over the registers and the SRAM clock pins is
+77.5 ps at SS, and the SRAMs lead the register mean by 9.8 ps or more at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - SS
+     - 285.9
+     - 302.4
+     - 329.0
+   * - FF
+     - 160.8
+     - 176.2
+     - 193.4
+
+On the workload at the typical corner the grade takes 117.9 mW at 900 MHz,
+against 104.2 mW for release 1.2's 12-bin tile at 800 MHz, as sign-off
+measures both. Most of the rise is the SRAMs' power, which the limits scale
+with the clock (100.0 mW against 89.2 mW). Leakage is 2.2 mW, 1.9% of the
+total (2.1 mW and 2.1% at 800 MHz), so the grade's LVT cells add little at
+the typical corner. The static drop inside the block is 1.42% (9.9 mV) on the
+worse rail, against 1.26%, and each rail carries about 168 mA at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT on the workload
+     - 12-bin tile, release 1.2, 800 MHz
+     - Grade, 900 MHz
+   * - Total
+     - 104.2 mW
+     - 117.9 mW
+   * - SRAMs
+     - 89.2 mW
+     - 100.0 mW
+   * - Clock network
+     - 4.1 mW
+     - 5.3 mW
+   * - Leakage
+     - 2.1 mW (2.1%)
+     - 2.2 mW (1.9%)
+
+The scan chains are 16 of 802 or 803 flops, as in the 12-bin tile with the
+vertex count. SLVT cells are 5.9% of the standard cells (4,441 of 75,670), and
+the grade has no RVT cell outside the port drivers that the constraints name,
+which are outside the block.
+
+The grade's Liberty model is 3.5 ps optimistic on ``spill_ready``'s setup at
+SS against flat timing, in both modes (106.3 ps of slack flat, 109.9 ps by the
+model), which the hand-off read-back fails at its 2 ps tolerance. Every other
+port figure is within tolerance. A chip that times the grade by its model
+should take 3.5 ps off ``spill_ready``'s setup at SS, or time that input on the
+netlist and SPEF, which agree with flat timing.
+

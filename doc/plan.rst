@@ -1682,10 +1682,25 @@ Known gaps
 * The protocol models were written beside the RTL, not before it, and the bin
   manager model mirrors that RTL, so it must follow when the RTL changes.
 * The vertex count's ECO stage reads skew and insertion before routing with no
-  parasitics on its two new clock leaves, and its stop on a failed clock check
-  has not been exercised. The final layouts' own checks measure the leaves.
+  parasitics on its two new clock leaves. The final layouts' own checks measure
+  the leaves. Its stop on a failed clock check was exercised outside the stage,
+  on a placed netlist made bad on purpose (run own-checks).
 * The ECO tiles' drc windows: each draw of the drc check on an ECO layout covers
   the same share as on release 1.1's, and the draws made are listed in run
   drc-windows; the windows never drawn were not checked.
 * The protocol models do not model the vertex count; the reference model and
   the bench do.
+* The 900 MHz grade's Liberty model is 3.5 ps optimistic on ``spill_ready``'s
+  setup at SS, over the hand-off read-back's 2 ps tolerance. The grade's first
+  sign-off layout, before the SRAM padding change, was within it. The cause
+  was not found (the input buffer stands at the pin).
+* The grade's SRAM clock pins lead the register mean at FF by 9.8 ps or more,
+  further short of the planned 27 ps than the 12-bin tile's 16.9 ps, because
+  their branches were padded to hold skew under 80 ps at SS. Hold repair covers
+  it.
+* The grade's drc windows: each draw covers 117 of its 583 windows, and the
+  draws made are listed in run drc-windows; the windows never drawn were not
+  checked.
+* The unit bench of the gather path (``tests/accumulator``) runs on release
+  1.1's apply unit only. On release 1.2's, which the ECO tiles and the grade
+  use, it leaves ``cfg_count`` unconnected and gets unknown ranks.

@@ -299,3 +299,43 @@ run that decided something stands beside this table.
      - 0 beyond a stock block's
      -
      - DRC windows (382 of 583 and 302 of 708)
+   * - g0 (speed grade)
+     - release 1.2's 12-bin ECO layout, read at 1.111 ns
+     - ``scripts/path_classes.tcl`` with ``PERIOD=1111`` on the routed layout
+     - -103.3 (flow's extraction)
+     -
+     -
+     -
+     -
+     -
+     - Speed grade at 900 MHz
+   * - g1 to g5 (speed grade)
+     - release 1.2 (g3 to g5 with the patch of commit 9a9b935)
+     - placement, and routing for g1, g2 and g5; g1 sign-off slack, electrical, sdc and clocks: PASS
+     - +21.3 to -35.4 placed, +1.2 to +71.0 routed
+     -
+     - +3.2 (g1, sign-off)
+     -
+     -
+     -
+     - Speed grade at 900 MHz
+   * - g6 (speed grade)
+     - release 1.2, flow of 9f6b865
+     - full sign-off: SIGNOFF PASS, 29 passed; own clock check FAIL (skew 82.3 ps)
+     - +74.6 (sign-off)
+     - 0
+     - +9.3 (sign-off, FF)
+     -
+     - 0
+     - 11,186
+     - Speed grade at 900 MHz
+   * - g7 (speed grade)
+     - release 1.2, flow of 60078e6
+     - full sign-off with ``--record``: SIGNOFF PASS, 29 passed; own checks PASS but the hand-off read-back (model 3.5 ps optimistic)
+     - +105.8 (sign-off)
+     - 0
+     - +7.5 (sign-off, FF)
+     -
+     - 0
+     - 11,199
+     - Speed grade at 900 MHz; runs/signoff.csv
