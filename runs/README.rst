@@ -250,7 +250,7 @@ run that decided something stands beside this table.
      - 10,960
      - Vertex count ECO; the 16-bin tile's chain 0 broke at its hold buffer
    * - equiv-placed (both tiles)
-     - c444d4f, changed RTL
+     - changed RTL: the first version with the mask ahead of the rank register (12-bin), the third version (16-bin); neither is the released placed ECO
      - ``signoff run --only equiv,rtl -D stage=15_eco_placed``
      -
      -
@@ -258,7 +258,7 @@ run that decided something stands beside this table.
      -
      -
      -
-     - Vertex count ECO: equiv PASS (155 s, 175 s), rtl PASS (12-bin, 361 s)
+     - Vertex count ECO: equiv PASS (155 s, 175 s), rtl PASS (361 s, 425 s); review row VC-5
    * - eco-record (both tiles)
      - b670fc4, changed RTL
      - ``signoff run --record`` on bench, size, placement, slack, power, routing, parasitics, frozen, exceptions, constrained and goals: all PASS

@@ -184,16 +184,23 @@ release runs, filled the disk and was stopped (release 1.1).
 Release 1.2, the ECO layouts
 ----------------------------
 
-Each ECO layout was drawn by the drc check of its sign-off runs (seed 0) and by
+Each ECO layout was drawn by the drc check of its sign-off run (seed 0) and by
 further runs of ``scripts/drc_draws.sh``, which runs ``signoff run --only drc
---seed N -j 2`` (or ``-j 3``), keeps the draw's windows in a record with
-``scripts/drc_coverage.py --record`` and then removes the draw's folder, so
-that the disk does not fill. The draws ran beside the release runs, and were
-stopped whenever free memory fell under 7 GB, since two sign-off runs and two
-draws side by side had run the machine out of memory once.
+--seed N -j 3`` (``-j 2`` for a few early ones), keeps the draw's windows in a
+record with ``scripts/drc_coverage.py --record`` and then removes the draw's
+folder, so that the disk does not fill. Every recorded run passed (``PASS drc
+3 of 3 items passed``), with all markers in the same 13 stock rules as release
+1.1's draws and none beyond.
 
-The draws ran until the session's end (every run PASS, all markers in the
-same 13 stock rules as release 1.1's draws, and none beyond):
+The draws came in two rounds. The first ran beside the release runs and was
+stopped whenever free memory fell under 7 GB, since two sign-off runs and two
+draws side by side had run the machine out of memory once. The second ran
+beside other sign-off runs, at most two draws at a time on 3 cores each, under
+``nice -n 10`` and with an ``oom_score_adj`` of 800, so that the kernel would
+end a draw before a sign-off run. No draw was started under 9 GB of available
+memory, and the draws were stopped with ``kill -STOP`` on their process groups
+under 6 GB and continued above 12 GB. The 16-bin ECO had one slot throughout,
+and the 12-bin ECO the other until it reached 397 windows.
 
 .. list-table::
    :header-rows: 1
@@ -203,28 +210,43 @@ same 13 stock rules as release 1.1's draws, and none beyond):
      - Windows drawn
      - Windows that hold added cells, drawn
    * - 12-bin ECO (final DEF 459f1b1a...)
-     - 18: seed 0 (sign-off), 1 to 8, 40 to 43, 60 to 63, 80 and 81
-     - 382 of 583 (65.5%)
+     - 21: seed 0 (sign-off), 1 to 8, 40 to 42, 60 to 63, 80, 81 and 100 to
+       102
+     - 397 of 583 (68.1%), 382 after the first round
      - 40 of 40
    * - 16-bin ECO (final DEF 7b2243bb...)
-     - 4: seed 0 (run release-1.2), 1 to 3
-     - 302 of 708 (42.7%)
-     - 26 of 35
+     - 12: seed 0 (run release-1.2) and 1 to 11
+     - 420 of 708 (59.3%), 302 after the first round
+     - 32 of 35, 26 after the first round
 
 ::
 
    12-bin ECO, windows added by each draw in the order recorded:
-   117, 68, 38, 28, 18, 15, 15, 9, 8, 11, 7, 8, 8, 4, 8, 7, 5, 8
-   16-bin ECO: 142, 83, 43, 34
+   first round    117, 68, 38, 28, 18, 15, 15, 9, 8, 11, 7, 8, 8, 4, 8, 7, 5, 8
+   second round   3, 7, 5 (seeds 100 to 102)
+   16-bin ECO:
+   first round    142, 83, 43, 34
+   second round   26, 21, 15, 18, 12, 7, 11, 8 (seeds 4 to 11)
 
-Neither reaches the 68% that twenty draws gave release 1.1's 12-bin tile
-(397 of 583), so that item stays open: the 12-bin ECO is 15 windows short,
-the 16-bin ECO 180. A 12-bin draw took 25 to 27 minutes on 3 cores and a
-16-bin one 34, four or five at a time once the release runs had ended, and the
-last draws added 4 to 8 windows each. Every window of the 12-bin ECO that
-holds an added cell was drawn. The 16-bin ECO's windows that hold added cells
-and were never drawn are 22,9 (10 cells), 23,0 (2), 23,8 (5), 23,10 (2), 25,8
-(3), 25,9 (19), 26,8 (10), 30,7 (7) and 31,7 (1), counted from the south-west
-corner in windows of about 10 um, as ``scripts/drc_coverage.py --added``
-lists them. They were not checked. Outside the added cells and the nets that
-were routed again, an ECO layout is release 1.1's, whose draws are above.
+Seed 43 of the first round was started but never recorded. In the second
+round a 12-bin draw took 22 to 24 minutes and a 16-bin draw 29 to 32 (1319 to
+1409 s and 1724 to 1895 s by the check's own count). The times of seeds 4 and
+100 (2169 and 1737 s) include 5.5 minutes in which they were stopped while the
+test of the ECO stage's clock check ran.
+
+Available memory fell under 6 GB once, near the end of the second round, and
+16-bin seeds 12 and 13 were stopped. While they were stopped the kernel ended
+seed 13's sign-off process to make room for another run's router, as the
+``oom_score_adj`` intends. Seed 13 gave no verdict, so the round stopped there
+after about three hours, and seed 12 was ended unfinished. Neither was
+recorded.
+
+The 12-bin ECO reached 397 windows (68.1%), the count of release 1.1's twenty
+draws, and every window that holds an added cell was drawn. The 16-bin ECO
+did not reach its target. It stands at 420 of 708 windows, 62 short of the 482
+that 68% needs, and its last four draws added 7 to 12 windows each. Three of
+its windows with added cells were never drawn: 22,9 (10 cells), 25,8 (3) and
+25,9 (19), counted from the south-west corner in windows of about 10 um, as
+``scripts/drc_coverage.py --added`` lists them. They hold 32 of the 270 added
+cells and were not checked. Outside the added cells and the nets that were
+routed again, an ECO layout is release 1.1's, whose draws are above.
