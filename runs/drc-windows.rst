@@ -250,3 +250,41 @@ its windows with added cells were never drawn: 22,9 (10 cells), 25,8 (3) and
 ``scripts/drc_coverage.py --added`` lists them. They hold 32 of the 270 added
 cells and were not checked. Outside the added cells and the nets that were
 routed again, an ECO layout is release 1.1's, whose draws are above.
+
+Release 1.3, the 900 MHz grade
+------------------------------
+
+The grade's final layout (DEF 1a7c7320...) was drawn by its sign-off run with
+``--record`` (seed 0) and by ``scripts/drc_draws.sh`` on 3 cores, one stream
+beside the release runs and for a while a second. The draws ran under
+``nice -n 10`` with an ``oom_score_adj`` of 800 or 900 and were stopped with
+``kill -STOP`` under 6 GB of available memory. Two earlier draws (seeds 1 and 2)
+of the grade's first sign-off layout (DEF 407b7bbd...) were set aside when the
+layout changed, and are not counted.
+
+Each recorded draw passed (``PASS drc 3 of 3 items passed``), with markers in
+the stock rules only. A draw took 20 to 31 minutes on 3 cores (4 for seed 43)
+beside the release runs (1170 to 1872 s by the check's own count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draws
+     - Windows drawn
+   * - Grade (final DEF 1a7c7320...)
+     - 10: seed 0 (sign-off), 1 to 8 and 43
+     - 338 of 583 (58.0%)
+
+::
+
+   windows added by each draw in the order recorded:
+   117, 73 (seed 0), 37, 33, 18, 15, 13, 13, 7, 12 (seed 43)
+
+The grade did not reach 68% (397 windows) in this release: it is 59 windows
+short, and its last draws added 7 to 13 windows each, as release 1.1's 12-bin
+tile did at the same count. A second stream of draws was started beside the
+release runs, and its first draw (seed 41) was ended by the kernel for memory,
+as its ``oom_score_adj`` intends, with no verdict; it was not recorded. Draws
+still running at the end of the session (seed 9) were stopped and not
+recorded. The 245 windows never drawn were not checked.
