@@ -66,3 +66,8 @@ if {$corner eq [lindex $corners 0]} {
   puts -nonewline $stream [join $kept \n]
   close $stream
 }
+
+# The model's port tables against the timer of this session; a table that the writer got
+# optimistic is computed again (the script says why)
+source scripts/model_tables.tcl
+model_tables_check $views/${design}_$corner.lib

@@ -47,7 +47,8 @@ $(FLOW)/$(DESIGN).gds: $(STAMPS)/13_gds_merge.sha
 gds: $(FLOW)/$(DESIGN).gds
 
 # Hand-off views; each timing view comes from a session with its own corner alone
-$(eval $(call stamp,14_views,$(FLOW)/12_final.odb $(FINAL_FILES) flow/14_views.tcl flow/settings.tcl constraints/func.sdc constraints/ports.sdc))
+$(eval $(call stamp,14_views,$(FLOW)/12_final.odb $(FINAL_FILES) flow/14_views.tcl scripts/model_tables.tcl \
+	flow/settings.tcl constraints/func.sdc constraints/ports.sdc))
 $(HANDOFF)/$(DESIGN).lef: $(STAMPS)/14_views.sha
 	@mkdir -p $(HANDOFF)
 	$(foreach corner,$(CORNERS),VIEW_CORNER=$(corner) $(call run_pnr,flow/14_views.tcl,$(FLOW)/logs/14_views_$(corner).log);)

@@ -8,7 +8,7 @@ KIT_CORNER_fast = FF
 GATE_VIEWS = $(foreach corner,$(CORNERS),$(GATE_LIBERTY)/asap7sc7p5t_SEQ_LVT_$(KIT_CORNER_$(corner))_nldm_220123.lib)
 PLANNED_DIE = $(call TILE_QUERY,format %.2fx%.2f [expr {$$core_width + 2.16}] [expr {$$core_rows * 0.27 + 2.16}])
 
-.PHONY: handoff-sdc handoff-check
+.PHONY: handoff-sdc handoff-check model-tables-test
 
 # With scan_en held at 1, the timer passes no rising edge through the kit's clock gates until the
 # condition on their falling arc is dropped, so shift would leave the gated registers unclocked.
@@ -57,3 +57,14 @@ handoff-check: $(READBACK_TABLES)
 		> $(HANDOFF_CHECK)/abstract.txt 2>&1 || status=1; \
 	grep -v '^ok' $(HANDOFF_CHECK)/abstract.txt; \
 	exit $$status
+
+# The views stage's model check on bad models: a setup table lowered by 1 ps is replaced by the
+# timer's figures, and an output arc lowered by 1 ps stops the check
+MODEL_TABLES_TEST = $(BACKEND)/model_tables_test
+model-tables-test: $(HANDOFF)/$(DESIGN).lef
+	@mkdir -p $(MODEL_TABLES_TEST); status=0; \
+	for case in input output; do \
+		CASE=$$case TEST_DIR=$(MODEL_TABLES_TEST)/$$case $(PNR) -exit tests/timing_model/bad_models.tcl \
+			> $(MODEL_TABLES_TEST)/$$case.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL) timing model check' $(MODEL_TABLES_TEST)/$$case.log || { tail -5 $(MODEL_TABLES_TEST)/$$case.log; status=1; }; \
+	done; exit $$status
