@@ -416,7 +416,7 @@ against the budgets, which the grade meets at sign-off.
      - SS (ps)
      - FF (ps)
    * - ``edge_data`` setup and hold
-     - -181.8 to +14.5, -37.0 to +104.5
+     - -181.7 to +14.5, -37.0 to +104.5
      - -77.0 to +32.5, -35.4 to +30.2
    * - ``edge_valid``, ``edge_last``, ``edge_cfg``, ``edge_keep``, ``rst_n`` setup
      - -230.1 to -70.1
@@ -443,11 +443,11 @@ against the budgets, which the grade meets at sign-off.
      - -105.4 to -78.3
      - -36.5 to -32.2
    * - ``spill_ready`` setup and hold
-     - -187.3 to -182.1, +25.4 to +35.4
-     - -94.2 to -92.9, +6.7 to +8.8
+     - -187.3 to -179.2, +25.4 to +35.4
+     - -93.9 to -92.9, +6.7 to +8.8
    * - ``refill_data``, ``refill_index``, ``refill_bin`` setup
-     - -170.5 to +72.5
-     - -61.5 to +36.1
+     - -168.6 to +72.5
+     - -60.9 to +36.1
    * - the same, hold
      - -80.6 to +123.9
      - -37.5 to +40.1
@@ -522,10 +522,15 @@ vertex count. SLVT cells are 5.9% of the standard cells (4,441 of 75,670), and
 the grade has no RVT cell outside the port drivers that the constraints name,
 which are outside the block.
 
-The grade's Liberty model is 3.5 ps optimistic on ``spill_ready``'s setup at
-SS against flat timing, in both modes (106.3 ps of slack flat, 109.9 ps by the
-model), which the hand-off read-back fails at its 2 ps tolerance. Every other
-port figure is within tolerance. A chip that times the grade by its model
-should take 3.5 ps off ``spill_ready``'s setup at SS, or time that input on the
-netlist and SPEF, which agree with flat timing.
+The views stage checks each Liberty model's setup and hold tables against the
+timer of the session that writes it, at every slew point, and replaces a table
+that the timer finds more constraining (the model writer leaves out paths
+through the full adders' SN-from-CON arc). In the grade's first release 1.3
+views that left ``spill_ready``'s setup at SS 3.5 ps optimistic against flat
+timing (106.3 ps of slack flat, 109.9 ps by the model); with the check it reads
+106.9 ps, and every port figure of the four views is within the hand-off
+read-back's tolerance (run handoff-model). The check also replaces tables of
+the 800 MHz tiles, by up to 3.9 ps and only towards more constraining, mostly
+``refill_data`` and ``edge_data`` setup at large input slews, so their
+Liberty files of release 1.3 differ from release 1.2's there.
 

@@ -1690,10 +1690,13 @@ Known gaps
   drc-windows; the windows never drawn were not checked.
 * The protocol models do not model the vertex count; the reference model and
   the bench do.
-* The 900 MHz grade's Liberty model is 3.5 ps optimistic on ``spill_ready``'s
-  setup at SS, over the hand-off read-back's 2 ps tolerance. The grade's first
-  sign-off layout, before the SRAM padding change, was within it. The cause
-  was not found (the input buffer stands at the pin).
+* The Liberty models' writer leaves out paths through the full adders'
+  SN-from-CON arc, and gives lower setup figures than the timer at large input
+  slews on some ports (cause not traced). The views stage replaces every table
+  that the timer of its session finds more constraining (run handoff-model);
+  before that, the grade's model was 3.5 ps optimistic on ``spill_ready``'s
+  setup at SS. The check compares the model with the same timer that wrote it;
+  the hand-off read-back compares it with flat timing.
 * The grade's SRAM clock pins lead the register mean at FF by 9.8 ps or more,
   further short of the planned 27 ps than the 12-bin tile's 16.9 ps, because
   their branches were padded to hold skew under 80 ps at SS. Hold repair covers

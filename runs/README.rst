@@ -339,6 +339,16 @@ run that decided something stands beside this table.
      - 0
      - 11,199
      - Speed grade at 900 MHz; runs/signoff.csv
+   * - handoff-model
+     - release 1.3 layouts, views stage of commit 13ffa38
+     - ``make views handoff-check model-tables-test`` on the five configurations: the grade's read-back passes (``spill_ready`` setup at SS +0.57 ps against flat, was +3.52); 40 to 292 tables a corner replaced by the timer's, up to 7.83 ps more constraining; both bad-model cases PASS on all five
+     -
+     -
+     -
+     -
+     -
+     -
+     - Hand-off model check (release 1.3)
    * - ci (release-1.3)
      - commit d646f37, clean clone
      - ``.ci/run`` with no ``HOME``: 21 passed, 0 failed, 16 min 36 s

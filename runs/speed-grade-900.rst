@@ -246,8 +246,12 @@ The hand-off read-back fails on g7. The Liberty model reads ``spill_ready``'s
 setup at SS 3.5 ps better than flat timing, in both modes, against a tolerance
 of 2 ps optimistic; the netlist with its SPEF agrees with flat timing. On g6 the
 same check passed. ``spill_ready``'s input buffer stands at its pin in both, and
-the cause was not found in this release, so the miss stays open and the
-integration notes give the correction.
+the cause was not found in the first release run. It was then traced to the
+model's writer, which leaves out the worst path from ``spill_ready`` because it
+leaves a full adder through the arc from its CON output to its SN output; the
+views stage now replaces such tables by the timer's figures, and the read-back
+passes with ``spill_ready``'s setup at SS 0.57 ps optimistic (run
+handoff-model).
 
 SLVT cells by the class of the worst setup path through them (cells on no path
 within a quarter of the period are "off critical"), and hold buffers by the
