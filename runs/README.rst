@@ -369,6 +369,26 @@ run that decided something stands beside this table.
      - 0
      - 10,923, 10,960, 12,501, 12,538 and 11,199
      - Release 1.3
+   * - ci (release-1.3, 7d75ee6)
+     - commit 7d75ee6, clean clone
+     - ``.ci/run`` with no ``HOME``: 21 passed, 0 failed, 23 min 51 s on a shared machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3
+   * - release (release-1.3, 7d75ee6)
+     - commit 7d75ee6, clean clone
+     - ``make signoff`` with ``signoff run --release`` for the five configurations: SIGNOFF PASS each, every own check and the hand-off read-back pass (the 12-bin ECO's first run was killed for memory and run again)
+     - +51.3, +51.3, +42.0, +42.0 (800 MHz tiles), +105.8 (grade), sign-off, extracted
+     - 0
+     - +9.5, +9.0, +7.5, +7.5, +7.5 (grade), sign-off, FF
+     -
+     - 0
+     - 10,923, 10,960, 12,501, 12,538 and 11,199
+     - Release 1.3
    * - drc-grade draws
      - grade layout 1a7c7320...
      - ``scripts/drc_draws.sh``, one or two at a time beside the release runs: every recorded run PASS
