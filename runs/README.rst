@@ -389,6 +389,16 @@ run that decided something stands beside this table.
      - 0
      - 10,923, 10,960, 12,501, 12,538 and 11,199
      - Release 1.3
+   * - drc draws (release 1.3, second session)
+     - grade 1a7c7320..., 16-bin ECO 7b2243bb...
+     - ``scripts/drc_draws.sh`` beside the release run of 7d75ee6: every recorded run PASS; grade 401 of 583 windows (68.8%), 16-bin ECO 488 of 708 (68.9%, all 35 windows with added cells)
+     -
+     -
+     -
+     -
+     - 0 beyond a stock block's
+     -
+     - DRC windows
    * - drc-grade draws
      - grade layout 1a7c7320...
      - ``scripts/drc_draws.sh``, one or two at a time beside the release runs: every recorded run PASS

@@ -248,8 +248,29 @@ that 68% needs, and its last four draws added 7 to 12 windows each. Three of
 its windows with added cells were never drawn: 22,9 (10 cells), 25,8 (3) and
 25,9 (19), counted from the south-west corner in windows of about 10 um, as
 ``scripts/drc_coverage.py --added`` lists them. They hold 32 of the 270 added
-cells and were not checked. Outside the added cells and the nets that were
-routed again, an ECO layout is release 1.1's, whose draws are above.
+cells and were not checked at the end of release 1.2. Outside the added cells
+and the nets that were routed again, an ECO layout is release 1.1's, whose
+draws are above.
+
+In release 1.3 the 16-bin ECO was drawn on with the same script and memory
+rules, beside the clean-clone release run of commit 7d75ee6 (seeds 14, 15,
+22, 23, 26 and 42 to 44 recorded, 1975 to 2518 s each by the check's own
+count). Every recorded run passed with markers in the same 13 stock rules.
+It reached 488 of 708 windows (68.9%), and ``scripts/drc_coverage.py --added``
+now finds all 35 windows with added cells drawn, the three above included:
+
+::
+
+   windows added by each draw in the order recorded (release 1.3):
+   14: 11, 22: 7, 15: 11, 23: 7, 26: 11, 42: 7, 43: 5, 44: 9
+   added cells: 270 in 35 windows, 35 of them drawn
+   drc coverage: 488 of 708 windows drawn, 220 never drawn
+
+Draws started but not recorded: seeds 16 and 24 (ended by the kernel for
+memory), 17 and 25 (stopped to give the release run memory), 27 and 34 (ended
+at 00:53, when the machine ran out of memory and every draw was stopped to keep
+the release run), and 45, 60 and 70 (ended once the target was reached). The
+220 windows never drawn were not checked.
 
 Release 1.3, the 900 MHz grade
 ------------------------------
@@ -272,19 +293,41 @@ beside the release runs (1170 to 1872 s by the check's own count).
    * - Layout
      - Draws
      - Windows drawn
-   * - Grade (final DEF 1a7c7320...)
+   * - Grade (final DEF 1a7c7320...), first session
      - 10: seed 0 (sign-off), 1 to 8 and 43
      - 338 of 583 (58.0%)
+   * - The same, second session
+     - 22: the above and 9 to 12, 17 to 20, 30, 32, 33 and 50
+     - 401 of 583 (68.8%)
 
 ::
 
    windows added by each draw in the order recorded:
    117, 73 (seed 0), 37, 33, 18, 15, 13, 13, 7, 12 (seed 43)
 
-The grade did not reach 68% (397 windows) in this release: it is 59 windows
-short, and its last draws added 7 to 13 windows each, as release 1.1's 12-bin
-tile did at the same count. A second stream of draws was started beside the
-release runs, and its first draw (seed 41) was ended by the kernel for memory,
-as its ``oom_score_adj`` intends, with no verdict; it was not recorded. Draws
-still running at the end of the session (seed 9) were stopped and not
-recorded. The 245 windows never drawn were not checked.
+The first session of release 1.3 ended with the grade at 338 windows, 59
+short of 68% (397). A second stream of draws started beside the first release
+run had its first draw (seed 41) ended by the kernel for memory, as its
+``oom_score_adj`` intends, with no verdict; draws still running at the end of
+that session (seed 9) were stopped. Neither was recorded.
+
+The second session drew on (seeds 9 to 12, 17 to 20, 30, 32, 33 and 50), two
+to three at a time beside the clean-clone release run of commit 7d75ee6, under
+the same memory rules; a stop now took a draw's KLayout processes too. Every
+recorded run passed (``PASS drc 3 of 3 items passed``, 1399 to 3573 s by the
+check's own count, the long ones while three sign-off runs shared the
+machine). The grade reached 401 of 583 windows (68.8%):
+
+::
+
+   windows added by each draw in the order recorded (second session):
+   9: 5, 17: 7, 10: 7, 18: 5, 11: 5, 19: 7, 12: 9, 20: 3, 30: 4, 32: 4, 50: 4, 33: 3
+
+Draws that were started but not recorded: seeds 13 and 21 (ended at 00:53
+when the machine ran out of memory and every draw was stopped to keep the
+release run), 31 (ended by the kernel for memory), and 34, 51 and 80 (ended
+once the grade had passed 68%, to give the 16-bin ECO's draws the cores).
+Every marker of the recorded draws is in a rule that the sign-off command
+counts as stock: the 13 of the other tiles and GATE.ACTIVE.S.4 (1 to 8 markers
+a run), which the grade's cell mix breaks and the 800 MHz tiles' draws did
+not. The 182 windows never drawn were not checked.
