@@ -530,7 +530,9 @@ views that left ``spill_ready``'s setup at SS 3.5 ps optimistic against flat
 timing (106.3 ps of slack flat, 109.9 ps by the model); with the check it reads
 106.9 ps, and every port figure of the four views is within the hand-off
 read-back's tolerance (run handoff-model). The check also replaces tables of
-the 800 MHz tiles, by up to 3.9 ps and only towards more constraining, mostly
-``refill_data`` and ``edge_data`` setup at large input slews, so their
-Liberty files of release 1.3 differ from release 1.2's there.
+the 800 MHz tiles, by up to 7.8 ps (3.3 ps in the 12-bin tiles) and only
+towards more constraining, mostly ``refill_data`` and ``edge_data`` setup at
+large input slews, so their Liberty files of release 1.3 differ from release
+1.2's there. The port-arc changes tabled above compare the first points of the
+tables, where the 800 MHz tiles' models did not change.
 
