@@ -533,6 +533,7 @@ read-back's tolerance (run handoff-model). The check also replaces tables of
 the 800 MHz tiles, by up to 7.8 ps (3.3 ps in the 12-bin tiles) and only
 towards more constraining, mostly ``refill_data`` and ``edge_data`` setup at
 large input slews, so their Liberty files of release 1.3 differ from release
-1.2's there. The port-arc changes tabled above compare the first points of the
-tables, where the 800 MHz tiles' models did not change.
+1.2's there. The port-arc changes tabled above compare each table's largest
+figure; those of the ECO tiles against release 1.1's views stayed as they were,
+since each ECO tile's model and its start tile's changed alike.
 
