@@ -4,9 +4,9 @@
 # the vertex count of release 1.2, pinto_gas_eco and pinto_gas_16bin_eco, which are ECOs on the first
 # two's routed layouts, and pinto_gas_900, the 12-bin tile with the vertex count at 900 MHz, laid
 # out afresh (release 1.3). TILE selects one; without it, each tile target runs for all five in turn.
-TILES = pinto_gas pinto_gas_16bin pinto_gas_eco pinto_gas_16bin_eco pinto_gas_900
+TILES = pinto_gas pinto_gas_16bin pinto_gas_eco pinto_gas_16bin_eco pinto_gas_900 pinto_gas_compact
 TILE_TARGETS = all synth floorplan scan-swap power-grid global-place scan-stitch place picture early \
-	equivalence check-floorplan check-rtl cts route eco fill final gds views signoff-scripts handoff-sdc \
+	equivalence check-floorplan check-floorplan-test check-rtl cts route eco fill final gds views signoff-scripts handoff-sdc \
 	handoff-check model-tables-test signoff clean
 
 DESIGN = pinto_gas
@@ -75,8 +75,10 @@ STAGE_INPUT_04_global_place = $(FLOW)/03_power_grid.odb
 STAGE_INPUT_05_scan_stitch = $(FLOW)/04_global_place.odb
 STAGE_INPUT_06_place_repair = $(FLOW)/05_scan_stitch.odb
 
+STAGE_SCRIPTS_04_global_place = flow/place_guides.tcl
+
 define layout_stage
-$(eval $(call stamp,$(1),$(STAGE_INPUT_$(1)) flow/$(1).tcl flow/settings.tcl $(TILE_SETTINGS) constraints/flow.sdc constraints/ports.sdc))
+$(eval $(call stamp,$(1),$(STAGE_INPUT_$(1)) flow/$(1).tcl $(STAGE_SCRIPTS_$(1)) flow/settings.tcl $(TILE_SETTINGS) constraints/flow.sdc constraints/ports.sdc))
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(FLOW)/logs
 	$$(call run_pnr,flow/$(1).tcl,$(FLOW)/logs/$(1).log)
@@ -96,13 +98,31 @@ check-floorplan: $(FLOW)/06_place_repair.odb
 	$(call run_pnr,scripts/check_floorplan.tcl,$(FLOW)/logs/check_floorplan.log)
 	@grep '^Floorplan check' $(FLOW)/logs/check_floorplan.log
 
+# The floorplan check on a bad placement of the singles: a single turned away from the centre, and
+# cells of a staging group moved out of its strip
+FLOORPLAN_TEST = $(BUILD)/floorplan_test
+check-floorplan-test: $(FLOW)/06_place_repair.odb
+	@mkdir -p $(FLOORPLAN_TEST); status=0; \
+	for case in turned:singles stray:data_flow; do \
+		name=$${case%%:*}; rule=$${case#*:}; mkdir -p $(FLOORPLAN_TEST)/$$name; \
+		CASE=$$name TEST_DIR=$(FLOORPLAN_TEST)/$$name $(PNR) -exit tests/floorplan/bad_floorplan.tcl \
+			> $(FLOORPLAN_TEST)/$$name/make.log 2>&1 || { tail -5 $(FLOORPLAN_TEST)/$$name/make.log; status=1; continue; }; \
+		if CHECK_DB=$(FLOORPLAN_TEST)/$$name/bad.odb $(PNR) -exit scripts/check_floorplan.tcl > $(FLOORPLAN_TEST)/$$name/check.log 2>&1; then \
+			echo "FAIL floorplan check test $$name: the check passed"; status=1; \
+		elif grep -q "^FAIL $$rule " $(FLOORPLAN_TEST)/$$name/check.log; then \
+			echo "PASS floorplan check test $$name: $$(grep "^FAIL $$rule " $(FLOORPLAN_TEST)/$$name/check.log)"; \
+		else \
+			echo "FAIL floorplan check test $$name: no FAIL line for $$rule"; tail -3 $(FLOORPLAN_TEST)/$$name/check.log; status=1; \
+		fi; \
+	done; exit $$status
+
 equivalence: $(FLOW)/06_place_repair.odb
 	$(call run_equivalence,$(FLOW)/06_place_repair.v,$(BUILD)/equivalence)
 
 early: $(FLOW)/06_place_repair.odb
 	$(SIGNOFF) --early $(FLOW)/06_place_repair.def
 else
-floorplan scan-swap power-grid global-place scan-stitch place check-floorplan equivalence early cts route eco fill:
+floorplan scan-swap power-grid global-place scan-stitch place check-floorplan check-floorplan-test equivalence early cts route eco fill:
 	@echo "$(TILE): no $@ stage, since the tile is an ECO on the routed layout of $(START_TILE)"
 endif
 

@@ -68,23 +68,52 @@ set row_y(north) [expr {$core_uy - $macro_height}]
 set row_y(south) $core_ly
 set orientations(north) {MY R0}
 set orientations(south) {R180 MX}
+
+# The tile's settings choose the arrangement. With singles, an odd column count puts the middle
+# column's four bin buffers one a side of the centre section in each row, the north one of each side
+# first, each with its staging strip between its pin edge and the centre.
+if {![info exists macro_arrangement]} {
+    set macro_arrangement pairs
+}
+set middle -1
+if {$macro_arrangement eq "singles"} {
+    if {$columns % 2 == 0} {
+        error "singles need an odd number of bin buffer columns, not $columns"
+    }
+    set middle [expr {$columns / 2}]
+    set west_pairs(north) $middle
+    set west_pairs(south) $middle
+    set single_width [snap [expr {$macro_width + $single_channel}] $site_width]
+} elseif {$macro_arrangement ne "pairs"} {
+    error "unknown macro arrangement $macro_arrangement"
+}
 for {set column 0} {$column < $columns} {incr column} {
     foreach row {north south} {
-        if {$column < $west_pairs($row)} {
-            set x [expr {$core_lx + $column * $column_width}]
-        } else {
-            set x [expr {$core_ux - ($columns - $column) * $column_width}]
-        }
         set first [expr {4 * $column + ($row eq "north" ? 0 : 2)}]
-        set slots [list $x [expr {$x + $column_width - $macro_width}]]
+        if {$column == $middle} {
+            set slots [list [expr {$core_lx + $middle * $column_width}] \
+                [expr {$core_ux - $middle * $column_width - $macro_width}]]
+        } else {
+            if {$column < $west_pairs($row)} {
+                set x [expr {$core_lx + $column * $column_width}]
+            } else {
+                set x [expr {$core_ux - ($columns - $column) * $column_width}]
+            }
+            set slots [list $x [expr {$x + $column_width - $macro_width}]]
+        }
         foreach macro_x $slots orientation $orientations($row) inst [lrange $bin_buffers $first [expr {$first + 1}]] {
             if {$inst eq ""} continue
             place_macro -macro_name [$inst getName] -location [list $macro_x $row_y($row)] -orientation $orientation -exact
         }
     }
 }
-set centre_lx [expr {$core_lx + $west_pairs(north) * $column_width}]
-set centre_ux [expr {$core_ux - ($columns - $west_pairs(south)) * $column_width}]
+if {$middle >= 0} {
+    set centre_lx [expr {$core_lx + $middle * $column_width + $single_width}]
+    set centre_ux [expr {$core_ux - $middle * $column_width - $single_width}]
+} else {
+    set centre_lx [expr {$core_lx + $west_pairs(north) * $column_width}]
+    set centre_ux [expr {$core_ux - ($columns - $west_pairs(south)) * $column_width}]
+}
 set centre_x [expr {($core_lx + $core_ux) / 2}]
 
 # Accumulator banks: two face-to-face pairs centred on the die, at least 19.98 um apart. The
@@ -160,6 +189,28 @@ if {![info exists pin_def]} {
         error "$pin_def has no units or no PINS section"
     }
     set scale [expr {double([$block getDbUnitsPerMicron]) / $def_units}]
+
+    # A tile of another length keeps the order of the pins on each edge: the north and south pins move
+    # with the die's midpoint by whole multiples of the grid that the settings give, and the west pins
+    # stay. Without that setting the die must equal the pin layout's.
+    if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> pin_die_ux pin_die_uy]} {
+        error "$pin_def has no die area from the origin"
+    }
+    set edge_reach [expr {$def_units / 2}]
+    set pin_shift 0
+    if {[info exists pin_shift_grid]} {
+        if {![regexp {\n    - clk \+ NET clk [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $text -> clk_x clk_y]} {
+            error "$pin_def has no clk pin"
+        }
+        set grid [expr {round($pin_shift_grid * $def_units)}]
+        set pin_shift [expr {round(($die_ux * $def_units / 2 - $clk_x) / $grid) * $grid}]
+        puts [format "Pins: north and south pins moved by %.3f um with the die's midpoint" [expr {double($pin_shift) / $def_units}]]
+    } elseif {abs($pin_die_ux - $die_ux * $def_units) > 1 || abs($pin_die_uy - $die_uy * $def_units) > 1} {
+        error "$pin_def has another die, and the tile's settings give no pin shift"
+    }
+    if {abs($pin_die_uy - $die_uy * $def_units) > 1} {
+        error "$pin_def has another die height"
+    }
     set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
     set placed {}
     foreach {-> name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline -- $pattern $pin_text] {
@@ -169,6 +220,9 @@ if {![info exists pin_def]} {
             error "pin $name of $pin_def: no such port or layer, or named twice"
         }
         set bpin [odb::dbBPin_create $bterm]
+        if {$y > $pin_die_uy / 2 ? $pin_die_uy - $y < $edge_reach : $y < $edge_reach} {
+            set x [expr {$x + $pin_shift}]
+        }
         odb::dbBox_create $bpin $layer [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
             [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
         $bpin setPlacementStatus [string map {FIXED FIRM} $status]

@@ -70,14 +70,17 @@ $(BACKEND)/view_changes_%.tsv: $(HANDOFF)/$(DESIGN).lef scripts/view_changes.py
 endif
 
 # A drop-in's views against those of the tile that it replaces: the outline and pins of the abstract
-# must be equal, and each port arc's change is tabled
+# must be equal, or for a tile of another length the pins' order on each edge, and each port arc's
+# change is tabled
 VIEW_REFERENCE := $(call TILE_QUERY,expr {[info exists view_reference] ? $$view_reference : ""})
+# A tile of another length keeps the pins' order instead, each edge's pins moved together
+LEF_COMPARE_FLAGS := $(call TILE_QUERY,expr {[info exists view_outline_differs] ? "--moved-edges" : ""})
 ifneq ($(VIEW_REFERENCE),)
 REFERENCE_HANDOFF := $(shell echo 'source flow/$(VIEW_REFERENCE).tcl; puts $$build_dir' | tclsh)/be/handoff
 views: $(BACKEND)/view_changes_slow.tsv $(BACKEND)/view_changes_fast.tsv $(BACKEND)/lef_compare.txt
 $(BACKEND)/lef_compare.txt: $(HANDOFF)/$(DESIGN).lef scripts/lef_compare.py
 	$(MAKE) --no-print-directory TILE=$(VIEW_REFERENCE) RTL_PATCHES= views
-	python3 scripts/lef_compare.py $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef > $@.new \
+	python3 scripts/lef_compare.py $(REFERENCE_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef $(LEF_COMPARE_FLAGS) > $@.new \
 		|| { cat $@.new; exit 1; }
 	mv $@.new $@
 	tail -1 $@

@@ -51,8 +51,21 @@ close $netlist
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-check utilization [expr {$cell_area > 0 && abs($used - $utilization) < 0.005}] \
-    [format "%.1f%% of a %.1f x %.1f um core at the floorplan (target %.0f%%)" [expr {100 * $used}] $core_width $core_height [expr {100 * $utilization}]]
+set compact [expr {[info exists outline_rule] && $outline_rule eq "compact"}]
+if {!$compact} {
+    check utilization [expr {$cell_area > 0 && abs($used - $utilization) < 0.005}] \
+        [format "%.1f%% of a %.1f x %.1f um core at the floorplan (target %.0f%%)" [expr {100 * $used}] $core_width $core_height [expr {100 * $utilization}]]
+} else {
+    # The compact outline departs from 52% and 5:1 by design. It keeps the 12-bin tile's height and
+    # stays within the die-area goal, and its utilization is reported against 52%.
+    set die_area [expr {($die_ux - $die_lx) * ($die_uy - $die_ly)}]
+    check compact_outline [expr {$core_rows == 388 && abs($die_uy - $die_ly - 106.92) < 0.0005 && $die_area <= $max_die_area}] \
+        [format "die %.3f x %.3f um = %.0f um2 (goal at most %.0f), 388 rows as the 12-bin tile" \
+            [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $die_area $max_die_area]
+    check utilization [expr {$cell_area > 0}] \
+        [format "%.1f%% of a %.1f x %.1f um core at the floorplan, %+.1f points from the %.0f%% of the 12-bin and 16-bin outlines" \
+            [expr {100 * $used}] $core_width $core_height [expr {100 * ($used - $utilization)}] [expr {100 * $utilization}]]
+}
 
 # Fill, taps and the SRAMs' own area aside, every placed cell counts
 set placed_area 0.0
@@ -66,7 +79,11 @@ check layout_utilization [expr {$placed_area > 0}] \
     [format "%.1f%% in [file tail $placed], %+.1f points over the %.0f%% target after scan, clock tree and repair" \
         [expr {100 * $layout_used}] [expr {100 * ($layout_used - $utilization)}] [expr {100 * $utilization}]]
 set ratio [expr {$core_width / $core_height}]
-check aspect_ratio [expr {abs($ratio / $aspect_ratio - 1) < 0.05}] [format "%.2f (target %.1f)" $ratio $aspect_ratio]
+if {!$compact} {
+    check aspect_ratio [expr {abs($ratio / $aspect_ratio - 1) < 0.05}] [format "%.2f (target %.1f)" $ratio $aspect_ratio]
+} else {
+    check aspect_ratio [expr {$ratio < $aspect_ratio}] [format "%.2f, against the %.1f of the 12-bin and 16-bin outlines" $ratio $aspect_ratio]
+}
 
 # Macros
 set bin_buffers {}
@@ -95,26 +112,25 @@ foreach inst $bin_buffers {
     }
 }
 check bin_buffer_rows [expr {![llength $bad]}] [expr {[llength $bad] ? "misplaced: $bad" : "north and south rows flush with the core"}]
-set unpaired 0
+set singles_wanted [expr {[info exists macro_arrangement] && $macro_arrangement eq "singles" ? 4 : 0}]
+set singles {}
 foreach row {north south} {
     set macros [lsort -real -index 0 [dict get $rows $row]]
+    set partnered {}
     foreach macro $macros next [lrange $macros 1 end] {
         lassign $macro lx ux orientation
-        set faces_east [expr {$orientation in {MY R180}}]
-        if {!$faces_east} continue
-        if {$next eq "" || [lindex $next 2] ni {R0 MX} || abs([lindex $next 0] - $ux - $bin_channel) > 0.1} {
-            incr unpaired
+        if {$orientation ni {MY R180}} continue
+        if {$next ne "" && [lindex $next 2] in {R0 MX} && abs([lindex $next 0] - $ux - $bin_channel) <= 0.1} {
+            lappend partnered $lx [lindex $next 0]
         }
     }
-}
-set facing 0
-foreach row {north south} {
-    foreach macro [dict get $rows $row] {
-        if {[lindex $macro 2] in {MY R180}} { incr facing }
+    foreach macro $macros {
+        if {[lindex $macro 0] ni $partnered} { lappend singles [concat $row $macro] }
     }
 }
-check pin_channels [expr {!$unpaired && 2 * $facing == [llength $bin_buffers]}] \
-    "$facing face-to-face pairs, $unpaired without a partner [format %.2f $bin_channel] um across"
+set facing [expr {([llength $bin_buffers] - [llength $singles]) / 2}]
+check pin_channels [expr {[llength $singles] == $singles_wanted}] \
+    "$facing face-to-face pairs [format %.2f $bin_channel] um across, [llength $singles] bin buffers without a partner (planned $singles_wanted)"
 set centre_x [expr {($core_lx + $core_ux) / 2}]
 set west 0
 set west_north 0
@@ -126,8 +142,91 @@ foreach inst $bin_buffers {
     }
 }
 set columns [expr {[llength $bin_buffers] / 4}]
-check column_halves [expr {2 * $west == [llength $bin_buffers] && $west_north == 2 * (($columns + 1) / 2)}] \
+set west_north_wanted [expr {$singles_wanted ? 2 * ($columns / 2) + 1 : 2 * (($columns + 1) / 2)}]
+check column_halves [expr {2 * $west == [llength $bin_buffers] && $west_north == $west_north_wanted}] \
     "$west of [llength $bin_buffers] bin buffers west of the centre, $west_north of them north"
+
+# Singles: one a row on each side of the centre, stacked, pin edges facing the centre across a
+# staging strip that no macro enters
+if {$singles_wanted} {
+    set faults {}
+    foreach side {west east} facing_orientations {{MY R180} {R0 MX}} {
+        set here [lmap single $singles {expr {([lindex $single 2] < $centre_x) == ($side eq "west") ? $single : [continue]}}]
+        if {[lsort [lmap single $here {lindex $single 0}]] ne {north south}} {
+            lappend faults "[llength $here] singles $side of the centre"
+            continue
+        }
+        if {abs([lindex $here 0 1] - [lindex $here 1 1]) > $tolerance} {
+            lappend faults "$side singles not stacked"
+        }
+        foreach single $here {
+            lassign $single row lx ux orientation
+            if {$orientation ni $facing_orientations} {
+                lappend faults "$side $row single turned $orientation"
+                continue
+            }
+            set strip [expr {$side eq "west" ? [list $ux [expr {$ux + $single_channel}]] : [list [expr {$lx - $single_channel}] $lx]}]
+            foreach inst [concat $bin_buffers $banks] {
+                lassign [box_microns [$inst getBBox]] mlx mly mux muy
+                if {$mlx < [lindex $strip 1] - $tolerance && $mux > [lindex $strip 0] + $tolerance} {
+                    lappend faults "[$inst getName] in the $side $row strip"
+                }
+            }
+        }
+    }
+    check singles [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : \
+        [format "one a row on each side, stacked, pin edges facing the centre across %.2f um strips" $single_channel]}]
+}
+
+# Data flow of the singles: each staging group in the strip beside its single's pins, and the middle
+# column's register and local reset in the band between the two halves
+if {$singles_wanted} {
+    source flow/place_guides.tcl
+    set strays {}
+    set moved {}
+    set inner {}
+    foreach single $singles {
+        lassign $single row lx ux orientation
+        set single_inst ""
+        foreach inst $bin_buffers {
+            if {abs([microns [[$inst getBBox] xMin]] - $lx) < $tolerance && [$inst getOrient] eq $orientation} { set single_inst $inst }
+        }
+        regexp {^g_bin\[(\d+)\]} [plain_name $single_inst] -> bin
+        if {$orientation in {MY R180}} {
+            set strip [list $ux [expr {$ux + $single_channel}]]
+        } else {
+            set strip [list [expr {$lx - $single_channel}] $lx]
+        }
+        lappend inner [expr {$orientation in {MY R180} ? [lindex $strip 1] : [lindex $strip 0]}]
+        set half [expr {$row eq "north" ? [list [expr {($core_ly + $core_uy) / 2}] $core_uy] : [list $core_ly [expr {($core_ly + $core_uy) / 2}]]}]
+        set group 0
+        set outside 0
+        foreach inst [$block getInsts] {
+            if {[string first "g_bin\[$bin\].u_stage." [plain_name $inst]] != 0} continue
+            incr group
+            lappend moved $inst
+            lassign [box_microns [$inst getBBox]] clx cly cux cuy
+            if {$clx < [lindex $strip 0] - 1.0 || $cux > [lindex $strip 1] + 1.0 || $cly < [lindex $half 0] - 1.0 || $cuy > [lindex $half 1] + 1.0} {
+                incr outside
+            }
+        }
+        if {!$group || $outside} {
+            lappend strays "g_bin\[$bin\].u_stage: $outside of $group cells outside its strip"
+        }
+    }
+    set band_centre [expr {([lindex $inner 0] + [lindex $inner 1] + [lindex $inner 2] + [lindex $inner 3]) / 4}]
+    set registers [fanin_registers $moved $column_register_pattern]
+    set off_band 0
+    foreach inst $registers {
+        lassign [box_microns [$inst getBBox]] clx cly cux cuy
+        if {abs(($clx + $cux) / 2 - $band_centre) > $column_register_band / 2 + 1.0} { incr off_band }
+    }
+    if {![llength $registers] || $off_band} {
+        lappend strays "$off_band of [llength $registers] column registers outside the band"
+    }
+    check data_flow [expr {![llength $strays]}] [expr {[llength $strays] ? [join $strays "; "] : \
+        [format "staging groups in their strips, %d column registers within %.1f um of x = %.2f" [llength $registers] [expr {$column_register_band / 2 + 1.0}] $band_centre]}]
+}
 
 # Banks in the centre section, between the innermost columns
 set centre_lx $core_lx
