@@ -5,7 +5,7 @@
 # two's routed layouts, and pinto_gas_900, the 12-bin tile with the vertex count at 900 MHz, laid
 # out afresh (release 1.3). TILE selects one; without it, each tile target runs for all five in turn.
 TILES = pinto_gas pinto_gas_16bin pinto_gas_eco pinto_gas_16bin_eco pinto_gas_900 pinto_gas_compact
-TILE_TARGETS = all synth floorplan scan-swap power-grid global-place scan-stitch place picture early \
+TILE_TARGETS = all synth floorplan scan-swap power-grid global-place scan-stitch place picture congestion-picture early \
 	equivalence check-floorplan check-floorplan-test check-rtl cts route eco fill final gds views signoff-scripts handoff-sdc \
 	handoff-check model-tables-test signoff clean
 
@@ -121,8 +121,13 @@ equivalence: $(FLOW)/06_place_repair.odb
 
 early: $(FLOW)/06_place_repair.odb
 	$(SIGNOFF) --early $(FLOW)/06_place_repair.def
+
+# Congestion map of the first global route, over the placed macros
+CONGESTION_PICTURE = doc/congestion$(subst pinto_gas,,$(TILE)).png
+congestion-picture: $(FLOW)/08_global_route.odb
+	python3 scripts/congestion_map.py $(FLOW)/08_congestion.rpt $(FLOW)/06_place_repair.def $(CONGESTION_PICTURE)
 else
-floorplan scan-swap power-grid global-place scan-stitch place check-floorplan check-floorplan-test equivalence early cts route eco fill:
+floorplan scan-swap power-grid global-place scan-stitch place check-floorplan check-floorplan-test equivalence early cts route eco fill congestion-picture:
 	@echo "$(TILE): no $@ stage, since the tile is an ECO on the routed layout of $(START_TILE)"
 endif
 
