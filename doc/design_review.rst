@@ -360,3 +360,54 @@ The plan of the 900 MHz grade was reviewed by recomputing its budgets at
        abstract's outline and pins to release 1.2's 12-bin LEF.
      - the grade's frozen check and LEF comparison (runs speed-grade-900 and
        release-1.3)
+
+
+Compact derivative review (release 1.4)
+---------------------------------------
+
+The plan of the compact derivative was reviewed by recomputing its widths,
+distances and densities against the 12-bin tile's scripts, layout and run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - The plan hung the SRAM clock pins on the register tree, 25 to 30 ps
+       ahead of the flop mean. The 12-bin tile did that in its first full
+       pass and failed with 90.0 ps of skew and 369.4 ps of insertion at SS,
+       one net at 62 fF and 81 ps of slew. A fixed 30 ps lead at FF grows to
+       about 66 ps at SS, or about 86 ps of skew. In the compact tile the
+       singles stand among the centre's gated registers.
+     - high
+     - The compact tile keeps the 12-bin tile's SRAM trunk: one buffer on the
+       clock port's net, a trunk along the central channel, a buffer at each
+       macro's clock pin, padding by the tile's rule, and hold repair for the
+       rest.
+     - skew and SRAM arrival scripts on the final layout (run compact)
+   * - CD-2
+     - The centre section was too narrow. The plan's first width counted the
+       singles without their staging strips and left 129.8 um for central
+       units that fill 135.3 um and spread to about 148 um today.
+     - high
+     - The widths of section Compact derivative, with 15.12 um strips and a
+       centre of 148.2 um planned from its units' areas, 587 um2 under the
+       goal.
+     - the floorplan, its congestion map and placed timing at SS (run
+       compact)
+   * - CD-3
+     - At the goal's area the specification's 52% and 5:1 cannot hold, and the
+       floorplan check's pairing rules fail the singles.
+     - medium
+     - The departure is stated in the plan and the README with both figures.
+       The floorplan check holds the compact outline (388 rows, die height,
+       die area, pin edges, ``clk`` at the midpoint), has rules for the
+       singles and their data flow, and keeps every other check.
+     - the floorplan check on the compact tile, and ``make
+       check-floorplan-test`` on two bad placements (run compact)

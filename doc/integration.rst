@@ -537,3 +537,162 @@ large input slews, so their Liberty files of release 1.3 differ from release
 figure; those of the ECO tiles against release 1.1's views stayed as they were,
 since each ECO tile's model and its start tile's changed alike.
 
+
+Release 1.4: the compact derivative
+-----------------------------------
+
+``pinto_gas_compact`` is the 12-bin tile with the vertex count at 800 MHz in a
+shorter strip. Its function, ports, protocols, reset, port budgets (500 ps
+north, 650 ps south), layers and scan ports are release 1.2's 12-bin tile's,
+and so are the die height and the edge and order of every pin. The die is
+84.08 um shorter. ``make TILE=pinto_gas_compact views`` writes its hand-off
+views, with the same file names, to build/pinto_gas_compact/be/handoff, and the
+top module keeps the name ``pinto_gas``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 12-bin tile (release 1.2)
+     - Compact tile
+   * - Die
+     - 524.718 x 106.920 um (56,103 um2)
+     - 440.640 x 106.920 um (47,113 um2)
+   * - North pins, 397 (``clk`` at the midpoint)
+     - x = 213.900 to 320.556 um, ``clk`` at 262.380
+     - x = 171.852 to 278.508 um, ``clk`` at 220.332
+   * - South pins, 606
+     - x = 199.692 to 325.068 um
+     - x = 157.644 to 283.020 um
+   * - West pins, 33
+     - y = 50.124 to 56.848 um
+     - the same
+   * - Supply pins, M9 straps at a pitch of 10.8 um
+     - 49 VDD and 50 VSS shapes
+     - 41 VDD and 42 VSS shapes
+
+``make views`` checks the compact abstract against release 1.2's 12-bin LEF:
+every pin keeps its layer, shape, direction and edge, and every pin on the
+north and south edges moves by exactly -42.048 um (the change of the die's
+midpoint, rounded to whole M5 and M7 track pitches), while the west pins stay.
+A chip that places the compact tile therefore changes only the tile pitch along
+the strip, by 84.08 um, and moves its north and south connections by 42.048 um
+toward the tile's west edge.
+
+The tile is laid out afresh, so the cells, the clock tree and the port timing
+differ from the 12-bin views. ``make views`` tables every arc against release
+1.2's 12-bin views (view_changes_slow.tsv and view_changes_fast.tsv beside the
+compact tile's hand-off folder), each table's largest figure; a positive
+figure is later. At the budgets' own loads and slews, the flat timing of the
+hand-off read-back has every port's slack positive; the north outputs have the
+least room, 180.1 ps at SS against 483.1 ps in the 12-bin tile, because the
+apply unit, which holds the rank output register, stands west of the bank row
+and drives ``rank_data`` across the north pins through weak inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and arc
+     - SS (ps)
+     - FF (ps)
+   * - ``edge_data`` setup and hold
+     - -137.8 to +7.8, -18.9 to +71.0
+     - -66.0 to +17.5, -18.8 to +17.6
+   * - ``edge_valid``, ``edge_last``, ``edge_cfg``, ``edge_keep``, ``rst_n`` setup
+     - -123.6 to -28.1
+     - -48.3 to -6.9
+   * - the same, hold
+     - +7.9 to +47.6
+     - -5.2 to +10.9
+   * - ``edge_ready`` output
+     - -1.9 to +54.0
+     - -1.1 to +12.9
+   * - ``rank_data`` output
+     - -13.1 to +349.1
+     - -2.3 to +166.3
+   * - ``rank_valid``, ``rank_last`` output
+     - -24.4 to +118.8
+     - -2.4 to +60.6
+   * - ``rank_ready`` setup and hold
+     - +157.2 to +178.8, -47.3 to -33.5
+     - +91.9 to +99.9, -20.4 to -13.2
+   * - ``spill_data``, ``spill_index``, ``spill_bin`` output
+     - -133.6 to +312.6
+     - -67.9 to +112.0
+   * - ``spill_valid`` output
+     - +0.2 to +61.2
+     - +0.6 to +15.6
+   * - ``spill_ready`` setup and hold
+     - -47.9 to -31.1, +5.2 to +7.2
+     - -17.7 to -11.2, -8.3 to -4.3
+   * - ``refill_data``, ``refill_index``, ``refill_bin`` setup
+     - -144.6 to +171.5
+     - -47.4 to +85.6
+   * - the same, hold
+     - -155.2 to +125.5
+     - -75.1 to +37.8
+   * - ``refill_valid``, ``refill_req_ready`` setup and hold
+     - -87.3 to -47.0, +17.2 to +48.3
+     - -37.2 to -19.0, +2.4 to +12.8
+   * - ``refill_ready``, ``refill_req_*`` output
+     - -39.2 to +161.1
+     - -15.2 to +66.6
+   * - ``scan_in`` setup and hold
+     - -62.6 to +46.9, -46.9 to +60.9
+     - -16.6 to +26.7, -25.3 to +16.6
+   * - ``scan_out`` output
+     - -187.8 to +15.7
+     - -103.5 to +0.9
+   * - ``clk`` insertion (clock tree path)
+     - -33.8 to -19.8
+     - -28.4 to -11.6
+   * - Minimum period of the model
+     - -21.0 (1,193 ps)
+     - -12.6 (839 ps)
+
+Its registers sit at these insertion delays from the clock pin (the final
+layout's clock tables). Skew over the registers and the SRAM clock pins is
+63.9 ps at SS, and the SRAMs lead the register mean by 15.1 to 26.6 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - SS
+     - 270.2
+     - 282.2
+     - 296.7
+   * - FF
+     - 157.9
+     - 164.2
+     - 176.2
+
+On the workload at the typical corner the compact tile takes 104.4 mW, against
+104.2 mW for release 1.2's 12-bin tile, as sign-off measures both. The static
+drop inside the block is 1.33% (9.3 mV) on the worse rail, against 1.26%
+(8.9 mV), with the same current drawn from 84% of the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT on the workload
+     - 12-bin tile, release 1.2
+     - Compact tile
+   * - Total
+     - 104.2 mW
+     - 104.4 mW
+   * - SRAMs
+     - 89.2 mW
+     - 89.2 mW
+   * - Clock network
+     - 4.1 mW
+     - 4.4 mW
+   * - Leakage
+     - 2.1 mW (2.1%)
+     - 2.1 mW (2.0%)
+
+The scan chains are 16 of 802 or 803 flops, as in the 12-bin tile with the
+vertex count, and SLVT cells are 2.8% of the standard cells (2,106 of 74,392).

@@ -1479,6 +1479,219 @@ configuration's frozen table holds ports, pins, pin order and outline against
 the same DEF, and ``make views`` compares the grade's abstract with release
 1.2's 12-bin abstract.
 
+Compact derivative (release 1.4)
+--------------------------------
+
+The chip carries 32 tiles, and the 12-bin tile's layout leaves two free regions
+of about 97 x 47 um, north-east and south-west of its centre, where the split
+middle column stands a pair in one row only. The compact derivative
+``pinto_gas_compact`` is the 12-bin tile with release 1.2's function (the
+vertex count) at 800 MHz, laid out afresh by the full flow in the same die
+height and a shorter strip. Every target is the 12-bin tile's except the
+outline, which has a die-area goal of at most 47,700 um2 (85% of 56,103 um2).
+The released tiles are built exactly as before: the floorplan script takes the
+arrangement of the macros from the tile's settings, and gives the released
+tiles' floorplan databases byte for byte.
+
+Outline
+~~~~~~~
+
+The die keeps 388 rows (106.92 um). The strip is built up from its parts, from
+west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Part
+     - Width, um
+     - Holds
+   * - West column, two face-to-face pairs around a 30.24 um pin channel
+     - 96.768
+     - bins 0 to 3 and their staging groups
+   * - West singles, 33.25 um macro and a 15.12 um staging strip, to sites
+     - 48.384
+     - bins 4 (MY, north) and 6 (R180, south), pins facing east
+   * - Centre section
+     - 148.176
+     - bank row, ingress and bin select, scatter bus, read mux and gather,
+       apply, bin manager and control, spill and refill ports
+   * - East singles
+     - 48.384
+     - bins 5 (R0, north) and 7 (MX, south), pins facing west
+   * - East column
+     - 96.768
+     - bins 8 to 11
+   * - Core
+     - 438.480
+     - 8,120 sites by 388 rows
+   * - Die, with a margin of 1.08 um on each side
+     - 440.640
+     - 440.64 x 106.92 um = 47,113 um2, 587 um2 under the goal
+
+Each single's staging strip is half a column's pin channel, because a column's
+channel holds the staging groups of the two macros that face it. The centre
+section was sized from its units' areas in the 12-bin tile's placement (run
+compact). Its units take 6,755 um2 of standard cells there: 6,440 um2 in the
+135.5 um centre section and 315 um2 spread into the free regions. The banks and
+their keep-outs take 1,923 um2, and the rest of the 12-bin centre is filled to
+52.5%. At that density the units need 141.2 um. The centre gets 148.2 um,
+about 5% more, and the die stays 587 um2 under the goal. Widening the centre to
+the goal's full 153.6 um was also laid out, and did not route better (run
+compact).
+
+At the goal's area the synthesized netlist fills 62.1% of the core (8,729 um2
+of standard cells and 19,797 um2 of macros over 45,935 um2), and the core is
+4.19:1. The first outline's rules, 52% and about 5:1, hold for the 12-bin and
+16-bin tiles, and the compact tile departs from both by design. The floorplan
+check and the utilization script report both figures against 52% and 5:1, and
+hold the compact tile to its own rule instead: 388 rows, a die height of
+106.92 um and a die area within the goal.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow. Ingress and bin select sit at the north
+pins, spill and refill at the south pins, and the bank row under the clock pin
+with gather and apply on either side of it. The four singles stand flush with
+the north and south core edges, stacked one above the other on each side of the
+centre, and each single's staging group sits in its strip beside its pins.
+
+Left to itself, global placement drew the middle column's register (the
+broadcast of the four lanes to bins 4 to 7, 217 flops with the bins' lane hits
+and the column's local reset) about 50 um east of the centre, toward the select,
+and the west singles' staging groups followed it 50 to 80 um out of their strips
+into the centre section. The gather unit took the west strips instead. Global
+placement therefore runs twice. After the first pass, each single's staging
+group is packed into its strip in its own half of the core, and the middle
+column's register and local reset into a 10 um band at the midpoint of the
+centre section, between the two halves that it feeds. These cells are found by
+query (the staging group by name, the register as the scatter bus flops and
+the reset flop in the staging groups' fan-in), held in place, and the rest of
+the design is placed again around them. Placement repair and detailed placement
+then treat them as any other cell. The floorplan check holds every cell of the
+four staging groups within 1 um of its strip and the column register within
+1 um of its band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At placement
+     - 12-bin tile
+     - Compact tile
+   * - Standard cells in the centre section
+     - 6,440 um2 in 14,194 um2
+     - 6,454 um2 in 15,523 um2
+   * - Staging strips beside the singles
+     -
+     - 683 and 717 um2, 43% and 45%
+   * - Setup at SS, ideal clocks, worst
+     - +25.6 ps
+     - +26.0 ps
+
+Pins
+~~~~
+
+The pins keep the 12-bin tile's edges and their order along each edge: the
+edge and rank streams, ``rst_n`` and ``clk`` north with ``clk`` at the
+midpoint, spill and refill south, scan west. The floorplan takes every signal
+pin's layer and shape from release 1.1's final DEF of the 12-bin tile, and
+moves the north and south pins by the change of the die's midpoint, rounded to
+0.192 um so that the M5 and M7 pins stay on their tracks. That shift is
+-42.048 um. The scan pins keep their places, since the die height is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge
+     - 12-bin tile, x or y in um
+     - Compact tile
+   * - North, 397 pins
+     - 213.900 to 320.556, ``clk`` at 262.380
+     - 171.852 to 278.508, ``clk`` at 220.332
+   * - South, 606 pins
+     - 199.692 to 325.068
+     - 157.644 to 283.020
+   * - West, 33 pins
+     - y = 50.124 to 56.848
+     - the same
+
+The port budgets are unchanged. The shorter strip brings the outer columns'
+pin channels to about 171 um from the midpoint, against 213 um in the 12-bin
+tile, so the gather read and the scatter hops are shorter than the 12-bin
+tile's budgets allow for.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree is the 12-bin tile's, from the same script (design review,
+CD-1). The registers hang on the tree builder's tree from the ``clk`` pin, with
+LVT cells. The SRAM clock pins are taken off that tree and get their own trunk
+from one buffer on the clock port's net beside the root buffer, along the
+central channel, with a BUFx12 at each macro's clock pin. Each SRAM branch is
+padded by the 12-bin tile's rule, and hold repair covers the rest. In the
+compact tile the singles stand among the centre's gated registers, so a branch
+hung on the register tree there would load the nets of those registers.
+
+The shorter strip shortens the tree. In the final layout (run compact):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - After routing, ps
+     - 12-bin tile
+     - Compact tile
+     - Limit
+   * - Insertion delay at SS
+     - 325.3
+     - 296.7
+     - 350
+   * - Skew, registers and SRAM pins
+     - 75.3
+     - 63.9
+     - 80
+   * - SRAM pins ahead of the register mean at FF
+     - 16.9 to 28.1
+     - 15.1 to 26.6
+     - about 27
+   * - SRAM pins ahead of the register mean at SS
+     - 21.0 to 55.2
+     - 25.4 to 49.4
+     -
+   * - Largest clock slew at SS
+     - 82.4
+     - 92.3
+     -
+
+Power grid
+~~~~~~~~~~
+
+The grid is the 12-bin tile's, with the same straps and pitches. The shorter
+die puts the same macros and about the same logic in 84% of the area, so the
+density assumed in section Power grid was checked again. The logic's 100 mW
+allowance spread over the core outside the macros (26,138 um2) is 3.8 uW/um2,
+against 2.9 uW/um2 in the 12-bin tile, and the grid is sized for a hot spot of
+6 uW/um2. The estimate of 6.5 mV at a strap pitch of 5.4 um therefore stands,
+and the M5 term alone would still reach the whole limit at twice the pitch. The
+shorter die has 81 M5 pairs instead of 97. The drop is measured with the
+12-bin tile's macro power (3 mW a bin buffer and 2 mW a bank).
+
+Density and congestion
+~~~~~~~~~~~~~~~~~~~~~~
+
+The compact tile's centre carries the same logic in a section 12.7 um wider
+than the 12-bin tile's centre, without the free regions, so its routing is
+denser. Global routing reserves 45% of M2, 30% of M3 and 15% of M4 to M7, as in
+the 12-bin tile. Against those reserves the chosen floorplan's first global
+route is over by 646 tracks on 580 gcell edges, and no edge is short of real
+tracks. The hot spots are vertical, over the second bank and the column above
+it toward the north pins, where the ingress and select's nets come down. The
+12-bin tile's first global route was over its reserves by 306 tracks.
+Detailed routing ends with no violation in both.
+
 Protocol models
 ---------------
 
