@@ -1918,5 +1918,14 @@ Known gaps
   draws made are listed in run drc-windows; the windows never drawn were not
   checked.
 * The unit bench of the gather path (``tests/accumulator``) runs on release
-  1.1's apply unit only. On release 1.2's, which the ECO tiles and the grade
+  1.1's apply unit only. On release 1.2's, which the ECO tiles, the grade and the compact tile
   use, it leaves ``cfg_count`` unconnected and gets unknown ranks.
+* The compact tile's staging groups and middle column register are packed
+  into their strip and band by rule after a first global placement, in the
+  order that pass gave them, and the placer does not move them in its second
+  pass. Repair and detailed placement then move them freely; the floorplan
+  check finds them where the rule put them.
+* The compact tile's north outputs have 180.1 ps of slack at SS in the flat
+  timing of its views, against 483.1 ps in the 12-bin tile, because the apply
+  unit stands west of the bank row and drives ``rank_data`` across the north
+  pins through weak inverters. The budgets are met; the margin is smaller.
