@@ -14,7 +14,7 @@ RTL = $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
 
-.PHONY: $(TILE_TARGETS) unit check FORCE
+.PHONY: $(TILE_TARGETS) unit check release-judge-test FORCE
 
 ifeq ($(TILE),)
 $(TILE_TARGETS):
@@ -162,6 +162,15 @@ endif
 # The test command: every landing check, with a count of passed and failed steps
 check:
 	scripts/ci_steps.sh
+
+# The release run's judgement on status tables: one that passes, and three that must fail (a failed
+# verdict, a failed make and a missing configuration)
+release-judge-test:
+	scripts/release_run.sh --judge tests/cases/release_status_good.tsv > /dev/null
+	@for case in bad_verdict bad_exit short; do \
+		if scripts/release_run.sh --judge tests/cases/release_status_$$case.tsv > /dev/null; then \
+			echo "release judgement passed $$case"; exit 1; fi; \
+	done; echo "release judgement: PASS on the good table, FAIL on the three bad ones"
 
 # Unit benches in the four-state simulator
 UNIT = build/unit
