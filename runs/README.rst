@@ -409,3 +409,33 @@ run that decided something stands beside this table.
      - 0 beyond a stock block's
      -
      - DRC windows (the grade)
+   * - compact-A
+     - release 1.2's RTL (patch), commit a091050 less the placement guides
+     - final database
+     - +27.3 placed, +36.5 routed
+     - 0
+     - +2.0
+     - 728 tracks on 702 gcell edges, none short
+     - 0
+     - 10,470 after repair
+     - Compact derivative
+   * - compact-B
+     - release 1.2's RTL (patch), commit a091050
+     - sign-off
+     - +26.0 placed, +56.7 routed, +73.8 sign-off
+     - 0
+     - +5.5
+     - 646 tracks on 580 gcell edges, none short
+     - 0
+     - 10,917 final
+     - Compact derivative (chosen)
+   * - compact-C
+     - a091050 with a 443.880 um core
+     - final database
+     - +52.5 placed, +37.0 routed
+     - 0
+     - +8.3
+     - 703 tracks on 682 gcell edges, none short
+     - 0
+     - 10,472 after repair
+     - Compact derivative
