@@ -151,3 +151,82 @@ Widening the centre by 5.4 um to the goal's full area raised the placed slack
 (+52.5 ps) but not the routed slack (+37.0 ps), and the first global route had
 more overflow than B (703 tracks). The centre's width does not limit the
 routing, so B keeps its 587 um2 margin on the goal.
+
+Sign-off of B
+-------------
+
+``make TILE=pinto_gas_compact signoff SIGNOFF_FLAGS="-j 6"`` in the working
+build of commit a091050's layout (final DEF sha256 07874a73...) gave 29 passed
+checks and failed only ``record``, since runs/signoff.csv had no row for the
+new configuration yet:
+
+::
+
+   SIGNOFF FAIL pinto_gas_compact (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+A second run, ``signoff run signoff/pinto_gas_compact.toml --record -j 6``,
+wrote the 16 rows and passed (a first attempt was ended by the kernel for
+memory while CI ran beside it):
+
+::
+
+   SIGNOFF PASS pinto_gas_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks of the first run:
+
+::
+
+   PASS clock skew 63.9 ps (limit 80), insertion delay 296.7 ps (limit 350), worst over the modes and corners
+   PASS SRAM clock arrival at least 15.1 ps ahead of the register mean (g_bin[2].u_buffer.memory.macro/clk, func fast), at most 63.9 ps ahead of the latest register (g_bin[9].u_buffer.memory.macro/clk, func slow, limit 80)
+   PASS clock slew: the mode SDCs set no clock-path limit; largest 92.3 ps at clkbuf_2_0_0_clk/A (func, slow)
+   PASS hold buffers 3.86% of the standard-cell area (5832 cells, 421.8 of 10916.7 um2; limit 10%)
+   PASS SLVT 2.8% of the standard cells (2106 of 74392; limit 28%)
+   PASS utilization 62.1% from the synthesized netlist (59514 cells), +10.1 points from the 52% of the 12-bin and 16-bin outlines, 67.2% in the final layout; core 4.19:1 against 5:1; die 440.640 x 106.920 um = 47113 um2 (goal at most 47700)
+   PASS scan shift: 16 chains of 802 to 803 flops return their patterns, all 12835 scan flops on them
+   PASS reset unknowns: no valid, ready or last output unknown from the fourth reset edge on, 256 rank beats after an empty pass
+   LEF compare: PASS (build/pinto_gas_compact/be/handoff/pinto_gas.lef against build/pinto_gas_eco/be/handoff/pinto_gas.lef)
+   Hand-off read-back: PASS, 96 figures within tolerance of the flat timing
+   Abstract check: PASS, 1036 signal pins and 2 supply pins against build/pinto_gas_compact/be/handoff/pinto_gas.gds
+
+The LEF compare moved every north and south pin by -42.048 um and left the
+west pins. The views stage replaced 96 setup tables at SS and 102 at FF by the
+timer's, by up to 3.74 ps (``scan_in[0]``), and ``make
+TILE=pinto_gas_compact model-tables-test`` passed on both bad models. The
+floorplan check passed every item, and ``make TILE=pinto_gas_compact
+check-floorplan-test`` failed it on both bad placements:
+
+::
+
+   PASS floorplan check test turned: FAIL singles                            west singles not stacked; west north single turned R0; g_bin\[4\].u_buffer.memory.macro in the west south strip
+   PASS floorplan check test stray: FAIL data_flow                          g_bin[4].u_stage: 5 of 354 cells outside its strip
+
+The utilization script, given the 12-bin tile's final DEF as the compact
+tile's, failed on the die area (56,103 um2 against 47,700 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - 12-bin tile with the vertex count (release 1.2)
+     - Compact tile
+   * - Setup slack at SS, TT, FF
+     - +51.3, +216, +291 ps
+     - +73.8, +250, +314 ps
+   * - Hold slack at FF, TT, SS
+     - +9.0, +16.2, +20.7 ps
+     - +5.5, +12.5, +23.6 ps
+   * - Power at TT on the workload
+     - 104.2 mW
+     - 104.4 mW
+   * - Static drop, worse rail
+     - 1.26% (8.9 mV)
+     - 1.33% (9.3 mV)
+   * - Wire length
+     - 1,018,620 um
+     - 986,754 um
+   * - Standard-cell area, final
+     - 10,960 um2
+     - 10,917 um2
+   * - Logic cells
+     - 58,916
+     - 59,212
