@@ -338,8 +338,8 @@ Compact tile
 The compact tile's die is cut into 45 x 11 = 495 windows, and a run of the drc
 check draws 99 of them. Its layout (final DEF 07874a73...) was drawn with
 ``scripts/drc_draws.sh`` at 3 cores a draw, one or two at a time beside the
-tile's own sign-off runs, and the sign-off command's own draw (seed 0, from the
-``--record`` run) was added to the record.
+tile's own sign-off runs and the release run, and the sign-off command's own
+draw (seed 0, from the ``--record`` run) was added to the record.
 
 .. list-table::
    :header-rows: 1
@@ -348,19 +348,21 @@ tile's own sign-off runs, and the sign-off command's own draw (seed 0, from the
      - Draws
      - Windows drawn
    * - Compact tile (final DEF 07874a73...)
-     - 5: seed 0 (sign-off), 1, 2, 3 and 20
-     - 252 of 495 (50.9%)
+     - 7: seed 0 (sign-off), 1, 2, 3, 4, 20 and 21
+     - 277 of 495 (56.0%)
 
 ::
 
    windows added by each draw in the order recorded:
-   99 (seed 1), 68 (seed 0), 38 (seed 2), 29 (seed 20), 18 (seed 3)
+   99 (seed 1), 68 (seed 0), 38 (seed 2), 29 (seed 20), 18 (seed 3), 15 (seed 4), 10 (seed 21)
 
-Every recorded run passed (``PASS drc 3 of 3 items passed``, 1291 to 1412 s).
+Every recorded run passed (``PASS drc 3 of 3 items passed``, 1177 to 1412 s).
 Its markers are in the 13 stock rules and GATE.ACTIVE.S.4, as in the grade.
 Draws that were started but not recorded: the first attempts at seeds 1 and
-4 (seed 1's coverage script ended by the kernel for memory while a sign-off
+4 (seed 1's run ended by the kernel for memory while a sign-off
 and CI's trial runs shared the machine, and seed 4 stopped with it), and
-seeds 4 and 21 of the later loops (stopped at 10:05 to keep memory for the
-release run, after the kernel had already ended one of its sign-off runs). The 243 windows never drawn
-were not checked.
+the first attempts at seeds 4 and 21 in the later loops (stopped at 10:05 to
+keep memory for the release run, after the kernel had already ended one of its
+sign-off runs); both seeds were drawn again from 12:22, once only one release
+sign-off was left. The compact tile stays at 277 windows, short of 68% (337);
+the 218 windows never drawn were not checked.
