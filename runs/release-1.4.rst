@@ -124,4 +124,4 @@ an earlier CI clone had filled the disk. The other 30 steps passed, and it
 ended after 9 min 1 s. Space was freed (the trials' scratch copies and old
 sign-off folders) and CI was run again on a new clean clone.
 
-CI_RESULT
+The second run had not ended when this record was written.
