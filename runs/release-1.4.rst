@@ -124,4 +124,19 @@ an earlier CI clone had filled the disk. The other 30 steps passed, and it
 ended after 9 min 1 s. Space was freed (the trials' scratch copies and old
 sign-off folders) and CI was run again on a new clean clone.
 
-The second run had not ended when this record was written.
+The second run, on a clean clone of 89293a3 from 13:07:24, alone on the
+machine, passed:
+
+::
+
+   CI start 2026-12-27 13:07:24: 15 cores, load 2.60 6.14 9.79, 46 GB available
+   pinto_gas_compact: lock, design here; bench, mutants, coverage shared with pinto_gas_eco (same RTL and bench, sha256 488f58880c5d1ef784278c58f7f0d0a364c0f9bfda7130fb59f4ff348677002a)
+   failed steps: none
+   32 passed, 0 failed
+   CI end 2026-12-27 13:18:03, 10 min 39 s: 15 cores, load 6.83 14.24 12.01, 46 GB available
+
+That is under the 20 minutes that the specification aims at, with the compact
+tile in. Release 1.3's CI took 23 min 51 s on a loaded machine and 16 min 36 s
+on a quieter one, with five configurations and 21 steps. Two trial runs of the
+new CI before its last two steps were added, on a machine shared with a
+sign-off run, took 17 min 0 s and 16 min 21 s.
