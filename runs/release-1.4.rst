@@ -124,12 +124,12 @@ an earlier CI clone had filled the disk. The other 30 steps passed, and it
 ended after 9 min 1 s. Space was freed (the trials' scratch copies and old
 sign-off folders) and CI was run again on a new clean clone.
 
-The second run, on a clean clone of 89293a3 from 13:07:24, alone on the
+The second run, on a clean clone of 89293a3 from 13:07:26, alone on the
 machine, passed:
 
 ::
 
-   CI start 2026-12-27 13:07:24: 15 cores, load 2.60 6.14 9.79, 46 GB available
+   CI start 2026-12-27 13:07:26: 15 cores, load 0.18 3.45 6.73, 46 GB available
    pinto_gas_compact: lock, design here; bench, mutants, coverage shared with pinto_gas_eco (same RTL and bench, sha256 488f58880c5d1ef784278c58f7f0d0a364c0f9bfda7130fb59f4ff348677002a)
    failed steps: none
    32 passed, 0 failed
