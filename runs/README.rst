@@ -439,3 +439,33 @@ run that decided something stands beside this table.
      - 0
      - 10,472 after repair
      - Compact derivative
+   * - release (release-1.4, 89293a3)
+     - commit 89293a3, clean clone
+     - ``scripts/release_run.sh`` with ``--release -j 5``, six configurations: SIGNOFF PASS each, every own check and the hand-off read-back pass (the grade's first sign-off was killed for memory and run again)
+     - +51.3, +51.3, +42.0, +42.0, +105.8 (grade), +73.8 (compact), sign-off, extracted
+     - 0
+     - +9.5, +9.0, +7.5, +7.5, +7.5, +5.5 (compact), sign-off, FF
+     -
+     - 0
+     - 10,923, 10,960, 12,501, 12,538, 11,199 and 10,917
+     - Release 1.4
+   * - ci (release-1.4, 89293a3)
+     - commit 89293a3, clean clone
+     - ``.ci/run`` with no ``HOME``: 32 passed, 0 failed, 10 min 39 s alone (a first run failed two mutant compiles on a full disk)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4
+   * - drc draws (compact)
+     - compact 07874a73...
+     - ``scripts/drc_draws.sh``: every recorded run PASS; 277 of 495 windows (56.0%) so far
+     -
+     -
+     -
+     -
+     - 0 beyond a stock block's
+     -
+     - DRC windows (compact tile)
