@@ -1930,5 +1930,5 @@ Known gaps
   unit stands west of the bank row and drives ``rank_data`` across the north
   pins through weak inverters. The budgets are met; the margin is smaller.
 * The compact tile's drc windows: each draw covers 99 of its 495 windows, and
-  seven draws covered 277 (56.0%), short of the 68% reached on the other
+  19 draws covered 321 (64.8%), short of the 68% reached on the other
   configurations; the windows never drawn were not checked (run drc-windows).

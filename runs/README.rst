@@ -461,7 +461,7 @@ run that decided something stands beside this table.
      - Release 1.4
    * - drc draws (compact)
      - compact 07874a73...
-     - ``scripts/drc_draws.sh``: every recorded run PASS; 277 of 495 windows (56.0%) so far
+     - ``scripts/drc_draws.sh``, 19 draws: every recorded run PASS; 321 of 495 windows (64.8%), 16 short of 68%
      -
      -
      -

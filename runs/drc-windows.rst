@@ -347,16 +347,24 @@ draw (seed 0, from the ``--record`` run) was added to the record.
    * - Layout
      - Draws
      - Windows drawn
-   * - Compact tile (final DEF 07874a73...)
+   * - Compact tile (final DEF 07874a73...), during the release run
      - 7: seed 0 (sign-off), 1, 2, 3, 4, 20 and 21
      - 277 of 495 (56.0%)
+   * - The same, after the release run
+     - 19: the above and 5 to 10 and 22 to 27
+     - 321 of 495 (64.8%)
 
 ::
 
    windows added by each draw in the order recorded:
-   99 (seed 1), 68 (seed 0), 38 (seed 2), 29 (seed 20), 18 (seed 3), 15 (seed 4), 10 (seed 21)
+   99 (seed 1), 68 (seed 0), 38 (seed 2), 29 (seed 20), 18 (seed 3), 15 (seed 4), 10 (seed 21),
+   11 (seed 8), 3 (25), 5 (5), 4 (22), 1 (26), 3 (6), 2 (9), 1 (23), 5 (27), 6 (7), 1 (10), 2 (24)
 
-Every recorded run passed (``PASS drc 3 of 3 items passed``, 1177 to 1412 s).
+Every recorded run passed (``PASS drc 3 of 3 items passed``, 1071 to 1412 s).
+The last twelve draws ran four at a time on 3 cores each, alone on the machine
+after release 1.4's CI, and added 44 windows between them; the draws favour
+the windows with the most wire, so the rest, mostly over the SRAMs and at the
+die's ends, come up rarely.
 Its markers are in the 13 stock rules and GATE.ACTIVE.S.4, as in the grade.
 Draws that were started but not recorded: the first attempts at seeds 1 and
 4 (seed 1's run ended by the kernel for memory while a sign-off
@@ -364,5 +372,5 @@ and CI's trial runs shared the machine, and seed 4 stopped with it), and
 the first attempts at seeds 4 and 21 in the later loops (stopped at 10:05 to
 keep memory for the release run, after the kernel had already ended one of its
 sign-off runs); both seeds were drawn again from 12:22, once only one release
-sign-off was left. The compact tile stays at 277 windows, short of 68% (337);
-the 218 windows never drawn were not checked.
+sign-off was left. The compact tile stays at 321 windows, 16 short of 68%
+(337); the 174 windows never drawn were not checked.
