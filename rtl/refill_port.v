@@ -1,7 +1,8 @@
 // Refill side of the router interface. Each bin that spilled is requested when its
 // gather starts, and its words are expected back in index order. A returned beat
-// enters the refill buffer only when its bin and index are the ones owed next, and
-// any other beat is dropped. refill_ready is high whenever the buffer has room.
+// enters the refill buffer only when its request has been offered before the beat's
+// transfer and its bin and index are the ones owed next, and any other beat is
+// dropped. refill_ready is high whenever the buffer has room.
 module refill_port #(
     parameter NUM_BINS = 16,
     parameter DEPTH    = 4
@@ -137,12 +138,25 @@ module refill_port #(
         end
     end
 
-    // Tag check against the next word owed. A bin is owed once its request has
-    // been loaded into the request register.
+    // Bins whose request has been offered. A beat is judged in the cycle after its
+    // transfer, when this register holds what was offered before that edge, so a beat
+    // taken on the edge that raises refill_req_valid is not yet owed.
+    reg [NUM_BINS-1:0] offered;
+
+    always @(posedge clk) begin
+        if (rst | gather_start)
+            offered <= {NUM_BINS{1'b0}};
+        else
+            for (b = 0; b < NUM_BINS; b = b + 1)
+                if (refill_req_valid & (refill_req_bin == b[4:0]))
+                    offered[b] <= 1'b1;
+    end
+
+    // Tag check against the next word owed
     reg  [23:0] receive_index;
     reg  [24:0] receive_after;
 
-    wire owed = (receive_first != {NUM_BINS{1'b0}}) & ((to_request & receive_first) == {NUM_BINS{1'b0}});
+    wire owed = (receive_first & offered) != {NUM_BINS{1'b0}};
     wire match = arrived & owed & (arrived_bin == receive_bin) & (arrived_index == receive_index);
     wire last_word = receive_after == receive_count;
 
