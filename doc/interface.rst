@@ -78,7 +78,7 @@ for valid.
      - out
      - 128
      - north
-     - four FP32 ranks, the lowest vertex in bits 31:0
+     - four FP32 ranks, the lowest offset in bits 31:0
    * - ``rank_last``
      - out
      - 1
@@ -155,7 +155,7 @@ configuration packet (``edge_cfg`` high).
    next cycle and stays low until the final rank beat of the pass has been
    accepted. The next beat, of any kind, therefore waits at the port.
 4. The tile returns the ranks of vertices ``base`` to
-   ``base + 1024 * bins_in_use - 1`` in increasing vertex order, four to a beat
+   ``base + 1024 * bins_in_use - 1`` in increasing offset order, four to a beat
    (``256 * bins_in_use`` beats), with ``rank_last`` on the final beat only.
 5. ``edge_ready`` rises again within 8 cycles after the final rank beat is
    accepted.
@@ -249,10 +249,10 @@ Bin words and spilling
 ----------------------
 
 The tile keeps the pairs of each bin in a 64-word buffer. A bin word has four
-64-bit slots, slot 0 in bits 63:0. A slot holds the value in bits 31:0, the
-local index in bits 47:32 (bits 47:42 are 0), a valid bit in bit 48, and zeros
-above. The pairs of a bin fill slots in arrival order, four to a word: word k
-of bin b holds the bin's pairs 4k to 4k+3. The last word of a bin may be
+64-bit slots, slot 0 in bits 63:0. A slot holds the contribution's 32 bits as
+received in bits 31:0, the local index in bits 47:32 (bits 47:42 are 0), a
+valid bit in bit 48, and zeros above. The pairs of a bin fill slots in arrival
+order, four to a word: word k of bin b holds the bin's pairs 4k to 4k+3. The last word of a bin may be
 partial at the end of the pass; its unused slots are all zero, with the valid
 bit low.
 
@@ -281,9 +281,9 @@ count - 1 in index order, each with ``refill_bin`` and ``refill_index`` set.
 For each index the word returned is the one of the last spill beat with that
 bin and index accepted before the request.
 
-The words of a request are owed from the cycle in which the request is
-first offered (``refill_req_valid`` high), whether or not it has been accepted
-yet. The router's channel reset must take effect before ``refill_ready``
+The words of a request are owed to beats transferred after the edge on which
+``refill_req_valid`` rises for it, whether or not the request has been
+accepted. The router's channel reset must take effect before ``refill_ready``
 rises after a tile reset.
 
 ``refill_ready`` is high whenever the tile is out of reset and its refill input
@@ -305,10 +305,10 @@ least 16 consecutive cycles. Shorter pulses leave the tile in an unspecified
 state until a full-length reset.
 
 * ``edge_ready``, ``refill_ready``, ``rank_valid``, ``spill_valid`` and
-  ``refill_req_valid`` are low from the fourth rising edge after the first
-  edge that samples ``rst_n`` low, until the tile is out of reset. A transfer
-  in the three cycles before that belongs to the abandoned pass and may or may
-  not have been acted on.
+  ``refill_req_valid`` are low after the fourth rising edge that samples
+  ``rst_n`` low (the first low sample counting as the first), until the tile
+  is out of reset. A transfer on any of those four edges belongs to the
+  abandoned pass and may or may not have been acted on.
 * After ``rst_n`` is sampled high, ``edge_ready`` and ``refill_ready`` rise
   within 8 cycles. An edge beat offered in the first cycle after ``rst_n``
   rises waits at the port and is accepted when ``edge_ready`` rises.

@@ -339,7 +339,11 @@ words, and all spill beats accepted. It takes the bins in order, and when the
 gather of a bin that spilled starts, the refill port requests that bin's words
 (count = the bin's spill index). A refill beat is registered at the pins, checked
 against the bin and index owed next, and stored in a 4-entry refill buffer if it
-matches. Any other beat is dropped. ``refill_ready`` is high whenever a beat
+matches. Any other beat is dropped. The port keeps one bit a bin, set on the
+first edge that finds the bin's request offered and cleared when the next gather
+starts, and a bin is owed only with its bit set. The check runs in the cycle
+after the transfer, so a beat taken on the edge that raises ``refill_req_valid``
+meets a clear bit and is dropped. ``refill_ready`` is high whenever a beat
 accepted now will find room two edges later.
 
 For bin b the bin manager sends the refilled words and then the resident words,
@@ -442,7 +446,7 @@ multiplier and adder. A word is read once in 8 cycles, and a bin takes 128 x 8 =
      - teleport + product
    * - A9
      - beat buffer (4 entries)
-     - four ranks packed, lowest vertex in bits 31:0
+     - four ranks packed, lowest offset in bits 31:0
    * - A10
      - ``rank_*`` port register
      - loaded while ``rank_ready`` is high or the register is empty
