@@ -180,7 +180,8 @@ GATHER_FILES = tests/accumulator/accumulator_tb.v rtl/gather_unit.v rtl/accumula
 	models/ICGx1_ASAP7_75t_L.v
 SPILL_FILES = tests/spill/spill_index_tb.v rtl/bin_manager.v rtl/spill_port.v rtl/refill_port.v
 SCATTER_TESTS = lanes random partial pressure onebin empty reset
-unit: unit-datapath $(addprefix unit-scatter-,$(SCATTER_TESTS)) unit-spill unit-clock-gate unit-eco-clock-gate
+unit: unit-datapath $(addprefix unit-scatter-,$(SCATTER_TESTS)) unit-spill unit-refill-owed unit-refill-owed-before \
+	unit-clock-gate unit-eco-clock-gate
 
 unit-datapath:
 	@mkdir -p $(UNIT)
@@ -217,6 +218,7 @@ unit-eco-clock-gate-%:
 		|| { echo "clock gate check of the changed design at $* bins: no pass line, or not every bank judged"; exit 1; }
 
 -include model/model.mk
+include tests/refill/refill.mk
 
 
 # Surviving mutants of the sign-off: each mutated copy is made from its patch, then proved
