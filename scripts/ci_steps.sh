@@ -216,6 +216,7 @@ layout_checks() {
 ) &
 
 step unit make unit
+step refill_tile make -j4 tile-refill-stray
 step release_judge make release-judge-test
 
 wait
