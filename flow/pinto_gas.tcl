@@ -12,3 +12,7 @@ set core_rows 388
 
 # Clock tree cells: LVT
 set clock_flavour L
+
+# Every signal pin where release 1.1's layout put it, so that each later layout of the tile and of
+# the tiles that stand in for it keeps the abstract
+set pin_def flow/pins/pinto_gas.pins

@@ -14,3 +14,6 @@ set core_rows 436
 # 371 ps at the latest register at the slow corner before routing (344 ps extracted), against the
 # 350 ps limit; SLVT cells take 53 ps off that (runs, 16-bin clock tree).
 set clock_flavour SL
+
+# Every signal pin where release 1.1's layout put it, so that later layouts keep the abstract
+set pin_def flow/pins/pinto_gas_16bin.pins

@@ -26,10 +26,5 @@ set scan_enable_delay 0
 # Release 1.2's RTL and bench, the vertex count patch applied to a copy of rtl/ and tb/
 set rtl_patches {eco/vertex_count.patch}
 
-# Every signal pin from release 1.1's layout of the 12-bin tile, whose pins release 1.2 keeps
-set pin_tile pinto_gas
-set pin_def build/flow/final.def
-set pin_def_sha256 60ad25adf0db70a1ccf96c107715e349c3976f80004e787a51ff5abef18a0ca4
-
 # Views are compared with release 1.2's views of the 12-bin tile
 set view_reference pinto_gas_eco

@@ -25,11 +25,8 @@ set max_die_area 47700.0
 # Release 1.2's RTL and bench, the vertex count patch applied to a copy of rtl/ and tb/
 set rtl_patches {eco/vertex_count.patch}
 
-# Pins in the order of release 1.1's 12-bin layout on each edge: the north and south pins move with
-# the die's midpoint, by a whole number of M5 and M7 track pitches, and the scan pins keep their place
-set pin_tile pinto_gas
-set pin_def build/flow/final.def
-set pin_def_sha256 60ad25adf0db70a1ccf96c107715e349c3976f80004e787a51ff5abef18a0ca4
+# Pins in the order of the 12-bin tile's on each edge: the north and south pins move with the die's
+# midpoint, by a whole number of M5 and M7 track pitches, and the scan pins keep their place
 set pin_shift_grid 0.192
 
 # Port arcs are compared with release 1.2's views of the 12-bin tile, whose outline differs

@@ -15,11 +15,3 @@ $(PATCHED_SRC)/applied.$(PATCHED_SOURCE_HASH): $(RTL_PATCHES)
 	touch $@
 $(RTL) $(PATCHED_SRC)/tb/pinto_gas_tb.sv: $(PATCHED_SRC)/applied.$(PATCHED_SOURCE_HASH) ;
 patched-source: $(RTL)
-
-# The pins come from release 1.1's layout of the pin tile, which is rebuilt from committed files
-$(PIN_DEF): pin-start ;
-.PHONY: pin-start
-pin-start:
-	$(MAKE) --no-print-directory TILE=$(call TILE_QUERY,set pin_tile) RTL_PATCHES= final
-	@echo "$(call TILE_QUERY,set pin_def_sha256)  $(PIN_DEF)" | sha256sum --check --quiet \
-		|| { echo "$(PIN_DEF) is not release 1.1's layout"; exit 1; }

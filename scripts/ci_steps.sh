@@ -195,20 +195,17 @@ layout_checks() {
     layout_checks pinto_gas_16bin
 ) &
 
-# The 12-bin tile's final layout gives the pins of the grade and the compact tile, and every make of
-# those two remakes it first (pin-start). Two such makes at once would race on its stamps, so the
-# pins are made and checked for each of the two here, and their later makes skip pin-start (make -o).
+# The 12-bin tile, then the grade and the compact tile side by side after it, so that no more than
+# three layouts run at once beside the function checks
 (
     run_step place_pinto_gas make TILE=pinto_gas place
-    run_step pins_pinto_gas_900 make TILE=pinto_gas_900 pin-start
-    run_step pins_pinto_gas_compact make TILE=pinto_gas_compact pin-start
     layout_checks pinto_gas &
     for tile in pinto_gas_900 pinto_gas_compact; do
         (
-            run_step place_$tile make -o pin-start TILE=$tile place
-            layout_checks $tile -o pin-start
+            run_step place_$tile make TILE=$tile place
+            layout_checks $tile
             if [ $tile = pinto_gas_compact ]; then
-                run_step check_floorplan_test_$tile make -o pin-start TILE=$tile check-floorplan-test
+                run_step check_floorplan_test_$tile make TILE=$tile check-floorplan-test
             fi
         ) &
     done
@@ -220,7 +217,6 @@ step refill_tile make -j4 tile-refill-stray
 step release_judge make release-judge-test
 
 wait
-record_later pins_pinto_gas_900 pins_pinto_gas_compact
 for tile in pinto_gas_16bin pinto_gas pinto_gas_900 pinto_gas_compact; do
     record_later place_$tile check_floorplan_$tile equivalence_$tile early_$tile
 done
