@@ -55,7 +55,7 @@ namespace eval model_tables {
   # Capacitance of each pin
   proc capacitances {text} {
     set found {}
-    foreach {all pin value} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : \w+;\s*capacitance : ([-\d.]+);} $text] {
+    foreach {all pin value} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : \w+;(?:\s*\w+ : [^;\n]*;)*?\s*capacitance : ([-\d.]+);} $text] {
       dict set found $pin $value
     }
     return $found
@@ -246,7 +246,6 @@ proc model_tables_check {file} {
   }
   set input_points [expr {[llength $clock_index] * $width}]
   set arcs {}
-  set clock_index ""
   foreach table $tables {
     lassign $table pin type related kind template
     if {$type ne "rising_edge" || $kind ni {cell_rise cell_fall}} continue
@@ -257,15 +256,10 @@ proc model_tables_check {file} {
     if {$variables ne {input_net_transition total_output_net_capacitance}} {
       error "timing model check: template $template of pin $pin has variables $variables"
     }
-    if {$clock_index eq ""} {
-      set clock_index [lindex $indices 0]
-    } elseif {[lindex $indices 0] ne $clock_index} {
-      error "timing model check: the output arcs differ in their clock slews"
-    }
     if {abs([lindex $indices 1 0] - [dict get $capacitances $pin]) > 0.0005} {
       error "timing model check: the first load of $pin's arcs is not the pin's own capacitance"
     }
-    dict lappend arcs $pin,[string map {cell_ ""} $kind] [list [lindex $indices 1] [model_tables::table_values $text $table]]
+    dict lappend arcs $pin,[string map {cell_ ""} $kind] [list [lindex $indices 1] [model_tables::table_values $text $table] [lindex $indices 0]]
   }
   set compared 0
   foreach port $outputs {
@@ -277,7 +271,8 @@ proc model_tables_check {file} {
     }
   }
   # The arc with the larger delay stands for the latest path, the other for the earliest; a single
-  # arc for both. Sweeps go by edge, side and number of loads, each output at its own loads.
+  # arc for both. Sweeps go by edge, side, number of loads and clock slews, since the writer may give
+  # an arc clock slews of its own, and each output is swept at its own loads.
   set sweeps {}
   dict for {key groups} $arcs {
     lassign [split $key ,] name edge
@@ -287,11 +282,12 @@ proc model_tables_check {file} {
       error "timing model check: $name has [llength $groups] $edge arcs"
     }
     foreach side {max min} group [list [lindex $groups 0] [lindex $groups end]] {
-      dict lappend sweeps $edge,$side,[llength [lindex $group 0]] [list $name {*}$group]
+      lassign $group loads values slews
+      dict lappend sweeps $edge,$side,[llength $loads],$slews [list $name $loads $values]
     }
   }
   dict for {sweep members} $sweeps {
-    lassign [split $sweep ,] edge side columns
+    lassign [split $sweep ,] edge side columns clock_index
     for {set row 0} {$row < [llength $clock_index]} {incr row} {
       set_input_transition [lindex $clock_index $row] $clock_ports
       for {set column 0} {$column < $columns} {incr column} {
