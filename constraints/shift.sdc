@@ -8,8 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# Shift holds scan_en high, which selects SI on every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as a signal, with the west edge's shift budget below. It rises
+# before the first shift cycle and falls after the last, so both the SI and the D paths are timed.
 
 source [file join [file dirname [info script]] ports.sdc]
 
