@@ -1,5 +1,5 @@
-# Release 1.2: the vertex count, as a functional ECO on the routed layout of a release 1.1 tile.
-# The changed RTL and bench are release 1.1's with eco/vertex_count.patch applied, in a copy.
+# The vertex count, as a functional ECO on the routed layout of the 12-bin or 16-bin tile. The
+# changed RTL and bench are those of the tile with eco/vertex_count.patch applied, in a copy.
 
 ECO_PATCH = eco/vertex_count.patch
 ECO_SRC = build/eco/src
@@ -22,7 +22,7 @@ $(ECO_SRC)/applied.$(ECO_SOURCE_HASH):
 $(RTL) $(ECO_SRC)/tb/pinto_gas_tb.sv: $(ECO_SRC)/applied.$(ECO_SOURCE_HASH) ;
 eco-source: $(RTL)
 
-# The start: release 1.1's routed layout of the start tile, rebuilt from committed files
+# The start: the routed layout of the start tile, rebuilt from committed files
 $(START_DIR)/12_final.odb $(START_DIR)/final.def: eco-start ;
 eco-start:
 	$(MAKE) --no-print-directory TILE=$(START_TILE) final
@@ -48,7 +48,7 @@ $(eval $(call stamp,15_eco,$(START_DIR)/final.def $(DELTA) $(SYNTH_DIR)/$(DESIGN
 $(FLOW)/11_fill.odb: $(STAMPS)/15_eco.sha
 	@mkdir -p $(FLOW)/logs
 	@echo "$(call TILE_QUERY,set start_def_sha256)  $(START_DIR)/final.def" | sha256sum --check --quiet \
-		|| { echo "$(START_DIR)/final.def is not release 1.1's layout of $(START_TILE)"; exit 1; }
+		|| { echo "$(START_DIR)/final.def is not the layout of $(START_TILE) that the ECO starts from"; exit 1; }
 	$(call run_pnr,eco/vertex_count.tcl,$(FLOW)/logs/15_eco.log)
 
 # The ECO up to its placed cells, with clock and scan, for a look before routing

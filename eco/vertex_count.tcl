@@ -1,4 +1,4 @@
-# Vertex count ECO on the routed database of a release 1.1 tile
+# Vertex count ECO on the routed database of the 12-bin or 16-bin tile
 
 source flow/settings.tcl
 source tools/layout_hooks.tcl

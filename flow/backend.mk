@@ -58,7 +58,7 @@ views: $(HANDOFF)/$(DESIGN).lef $(FLOW)/$(DESIGN).gds
 	rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/ports.sdc
 	cp $(FLOW)/$(DESIGN).gds $(HANDOFF)/
 
-# An ECO tile's views against its start tile's release 1.1 views: the abstract must not change, and
+# An ECO tile's views against its start tile's views: the abstract must not change, and
 # each port arc's change is tabled
 ifneq ($(START_TILE),)
 START_HANDOFF = $(call TILE_QUERY,set start_build)/be/handoff

@@ -1,9 +1,9 @@
-# 16-bin derivative with the vertex count (release 1.2), an ECO on the routed layout of release 1.1
+# 16-bin derivative with the vertex count, an ECO on the routed layout of the 16-bin tile
 source [file join [file dirname [info script]] pinto_gas_16bin.tcl]
 set start_tile pinto_gas_16bin
 set start_build $build_dir
 set start_dir $build_dir/flow
 set build_dir build/pinto_gas_16bin_eco
 
-# Release 1.1's final DEF of the start tile, which the ECO must start from
-set start_def_sha256 088cf3268b817f6709ddd2041b98a4bea34caca809cc9dfd27cc432f3b1b8073
+# The start tile's final DEF of release 1.5, which the ECO must start from
+set start_def_sha256 c85d1783bf470bdc3a7617a4a34421d3a9c235a14e115fc6a22262ba5b41b504
