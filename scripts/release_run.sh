@@ -61,12 +61,12 @@ stream() {
 step pinto_gas final
 step pinto_gas_eco views
 
-stream pinto_gas pinto_gas_eco > "$out/stream_12.log" 2>&1 &
+# Two streams, since a sign-off run takes up to 12 GB and three side by side with drc draws ran
+# the machine out of memory
+stream pinto_gas pinto_gas_eco pinto_gas_900 > "$out/stream_first.log" 2>&1 &
 first=$!
-stream pinto_gas_16bin pinto_gas_16bin_eco > "$out/stream_16.log" 2>&1 &
+stream pinto_gas_16bin pinto_gas_16bin_eco pinto_gas_compact > "$out/stream_second.log" 2>&1 &
 second=$!
-stream pinto_gas_900 pinto_gas_compact > "$out/stream_fresh.log" 2>&1 &
-third=$!
-wait $first $second $third
+wait $first $second
 
 judge "$status_file"
