@@ -16,12 +16,16 @@ read_db $results/12_final.odb
 read_spef $results/$design.$corner.spef
 
 # The model counts the clock port's driving cell into every arc, so the views are written from a
-# copy of the constraints without the driving cells.
+# copy of the constraints without the driving cells. One model serves both modes, so the copy
+# also leaves scan_en free, and the model holds setup and hold arcs at scan_en for shift.
 set constraints [file dirname $views]/views_sdc
 file mkdir $constraints $views
 foreach name {func.sdc ports.sdc} {
   set stream [open constraints/$name]
-  set lines [lmap line [split [read $stream] \n] {expr {[string match set_driving_cell* [string trim $line]] ? [continue] : $line}}]
+  set lines [lmap line [split [read $stream] \n] {
+    set command [string trim $line]
+    expr {[string match set_driving_cell* $command] || [string match {set_case_analysis * scan_en\]} $command] ? [continue] : $line}
+  }]
   close $stream
   set stream [open $constraints/$name w]
   puts $stream [join $lines \n]
@@ -31,9 +35,8 @@ set ::clock_tree_built 1
 read_sdc $constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# The func model serves shift too. It holds the scan arcs as well, and a model written with
-# scan_en at 1 and the clock gates timed open differed from it by 0.3 ps at most.
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+set model $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
 # Abstract. Every layer in use is blocked over the whole die, which for M9 would also cover the
 # supply pins that the chip's grid must reach, and names the implant layers too. The block has
@@ -70,4 +73,12 @@ if {$corner eq [lindex $corners 0]} {
 # The model's port tables against the timer of this session; a table that the writer got
 # optimistic is computed again (the script says why)
 source scripts/model_tables.tcl
-model_tables_check $views/${design}_$corner.lib
+model_tables_check $model
+
+# scan_en's checks, which the shift mode's hand-off constraints time
+set types [lmap table [lsearch -all -inline -index 0 [model_tables::tables [model_tables::read_text $model]] scan_en] {
+  lindex $table 1
+}]
+if {"setup_rising" ni $types || "hold_rising" ni $types} {
+  error "$model has no setup or no hold arc at scan_en"
+}

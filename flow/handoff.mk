@@ -10,9 +10,9 @@ PLANNED_DIE = $(call TILE_QUERY,format %.2fx%.2f [expr {$$core_width + 2.16}] [e
 
 .PHONY: handoff-sdc handoff-check model-tables-test
 
-# With scan_en held at 1, the timer passes no rising edge through the kit's clock gates until the
-# condition on their falling arc is dropped, so shift would leave the gated registers unclocked.
-# Every gate is open in shift, and these run-time copies of the views drop it, as sign-off does.
+# With a test enable held at 1, the timer passes no rising edge through the kit's clock gates until
+# the condition on their falling arc is dropped, and these run-time copies of the views drop it, as
+# sign-off does. No mode holds scan_en at 1 now, so the copies change no figure of the hand-off.
 $(GATE_LIBERTY)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 	@mkdir -p $(GATE_LIBERTY)
 	awk '{ if (fall && $$0 ~ /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/) { fall = 0; next } \

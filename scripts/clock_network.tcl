@@ -18,17 +18,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The timer passes no rising edge through a clock gate whose test enable is held at 1, so the
-# gated registers would have no arrival in shift. The gates are open there, so the clock network
-# is timed with scan_en free, which changes no delay on it.
-set notes {}
-foreach port [get_ports -quiet scan_en] {
-  if {$mode eq "shift"} {
-    unset_case_analysis $port
-    lappend notes "scan_en left free on the clock network, since every clock gate is open in shift"
-  }
-}
-
 # Early and late rising arrival at a pin in ps, empty where no rising edge of the clock arrives
 proc rising_arrival {pin} {
   set found {}
@@ -60,9 +49,6 @@ report_worst_slack -max
 report_worst_slack -min
 set stream [open $out w]
 puts $stream "# mode $mode, corner $corner"
-foreach note $notes {
-  puts $stream "# note $note"
-}
 puts $stream "kind\tcell\tpin\tcorner\tearly_ps\tlate_ps\tslew_ps"
 set counted 0
 foreach pin [get_pins -hierarchical *] {

@@ -6,8 +6,13 @@ set work $::env(WORK)
 set design pinto_gas
 set modes {func shift}
 set corners {slow fast}
-set groups {north south west}
+
+# Port groups. scan_en stands apart from the scan data, and the shift mode must time it.
+set groups {north south west scan_en}
+set patterns {north {edge_* rank_* rst_n} south {spill_* refill_*} west {scan_in* scan_out*} scan_en scan_en}
 set kinds {in_setup in_hold out_setup out_hold}
+set kinds_of [dict create scan_en {in_setup in_hold}]
+set timed [dict create shift scan_en]
 
 # Tolerances in ps, as the most a view may be optimistic and pessimistic against flat timing.
 # The netlist is timed by the same timer on the same SPEF, so 2 ps covers the figures' rounding.
@@ -40,12 +45,16 @@ if {$view eq "compare"} {
         set figures($name) [read_figures $work/${name}_${mode}_$corner.tsv]
       }
       foreach group $groups {
-        foreach kind $kinds {
+        foreach kind [expr {[dict exists $kinds_of $group] ? [dict get $kinds_of $group] : $kinds}] {
           set flat [lindex [dict get $figures(flat) $group,$kind] 0]
           set row [list $mode $corner $group $kind $flat]
           foreach name {netlist model} {
             set slack [lindex [dict get $figures($name) $group,$kind] 0]
-            if {![string is double -strict $flat] || ![string is double -strict $slack]} {
+            if {$flat eq "constant" && $slack eq "constant"
+                && (![dict exists $timed $mode] || $group ni [dict get $timed $mode])} {
+              set difference -
+              set verdict ok
+            } elseif {![string is double -strict $flat] || ![string is double -strict $slack]} {
               set difference -
               set verdict FAIL
             } else {
@@ -188,8 +197,14 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Worst slack of the paths that start or end at a group's ports, with the path's ends
+# Worst slack of the paths that start or end at a group's ports, with the path's ends. Ports
+# that case analysis holds constant are timed in no view, and read as constant.
 proc worst {side args} {
+  set ports [lindex $args end]
+  if {[llength $ports] && ![llength [lsearch -all -inline -not -regexp \
+      [lmap port $ports {sta::pin_sim_logic_value [sta::get_port_pin $port]}] {^[01]$}]]} {
+    return [list constant -]
+  }
   set found ""
   foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
     set slack [expr {[get_property $path slack]}]
@@ -203,13 +218,13 @@ proc worst {side args} {
   return [list [format %.2f [lindex $found 0]] [lindex $found 1]]
 }
 
-set patterns {north {edge_* rank_* rst_n} south {spill_* refill_*} west scan_*}
 set stream [open $out w]
 puts $stream "# $view view, $mode mode, $corner corner: group, check, worst slack (ps), path"
 foreach group $groups {
   set inputs [get_ports -quiet -filter "direction == input" [dict get $patterns $group]]
   set outputs [get_ports -quiet -filter "direction == output" [dict get $patterns $group]]
   foreach {kind side ends} [list in_setup max -from in_hold min -from out_setup max -to out_hold min -to] {
+    if {[dict exists $kinds_of $group] && $kind ni [dict get $kinds_of $group]} continue
     set ports [expr {[string match in_* $kind] ? $inputs : $outputs}]
     puts $stream [join [list $group $kind {*}[worst $side $ends $ports]] \t]
   }

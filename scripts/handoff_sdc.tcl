@@ -195,13 +195,9 @@ if {[dict exists $port_lines clock]} {
 puts $stream ""
 puts $stream "# Mode"
 if {![llength $case_lines]} {
-  puts $stream "# scan_en is left free in this mode."
+  puts $stream "# scan_en is free in this mode and has the west edge's budgets below."
 }
 foreach line $case_lines {
-  if {$line eq {set_case_analysis 1 [get_ports scan_en]}} {
-    puts $stream "# scan_en at 1 opens every clock gate. OpenSTA then passes no rising edge through the kit's"
-    puts $stream "# gates until the condition on their falling arc is dropped from their views."
-  }
   puts $stream $line
 }
 puts $stream ""

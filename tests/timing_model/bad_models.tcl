@@ -1,7 +1,7 @@
 # The views stage's model check on a bad model (a session of the layout tool, as the views stage):
 #   CASE=input   a setup table of the hand-off model lowered by 1 ps must be replaced by the
-#                timer's figures, which equal the model's before the change within 0.025 ps
-#                (both are rounded to 0.01 ps)
+#                timer's figures, which equal the model's before the change within the check's
+#                tolerance (the writer's figures may sit that far below the timer's)
 #   CASE=output  an output arc's latest delays lowered by 1 ps must stop the check
 # TEST_DIR is the folder for the changed copy; MODEL, if set, names the model in place of the
 # hand-off folder's. Prints PASS or FAIL and exits 0 or 1.
@@ -60,7 +60,7 @@ switch $case {
         set largest [expr {max($largest, abs($value - $old))}]
       }
     }
-    if {$replaced != 1 || $largest > 0.025} {
+    if {$replaced != 1 || $largest > $model_tables::tolerance} {
       finish FAIL "$replaced tables replaced; $pin $kind differs from the unchanged model by up to $largest ps"
     }
     finish PASS "$pin $kind lowered by 1 ps was replaced, and equals the unchanged model within [format %.2f $largest] ps"
