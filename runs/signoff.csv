@@ -3,34 +3,34 @@ pinto_gas,bench_cycles,16730
 pinto_gas,bench_gather_pairs_per_cycle,3.9922
 pinto_gas,bench_rank_vertices_per_cycle,1
 pinto_gas,bench_scatter_pairs_per_cycle,4
-pinto_gas,cell_area_um2,10923.4
+pinto_gas,cell_area_um2,10847.7
 pinto_gas,core_area_um2,54743.2
 pinto_gas,die_area_um2,56102.8
 pinto_gas,excepted_endpoints,0
-pinto_gas,exceptions,2
-pinto_gas,hold_slack_ns,0.009533
+pinto_gas,exceptions,1
+pinto_gas,hold_slack_ns,0.009246
 pinto_gas,period_ns,1.25
-pinto_gas,power_mw,104.098
-pinto_gas,setup_slack_ns,0.051337
-pinto_gas,synth_cells,59047
-pinto_gas,timed_endpoints,57626
-pinto_gas,wire_length_um,1.00993e+06
+pinto_gas,power_mw,104.373
+pinto_gas,setup_slack_ns,0.038857
+pinto_gas,synth_cells,58859
+pinto_gas,timed_endpoints,70591
+pinto_gas,wire_length_um,1.00843e+06
 pinto_gas_16bin,bench_cycles,20889
 pinto_gas_16bin,bench_gather_pairs_per_cycle,4
 pinto_gas_16bin,bench_rank_vertices_per_cycle,1
 pinto_gas_16bin,bench_scatter_pairs_per_cycle,4
-pinto_gas_16bin,cell_area_um2,12501
+pinto_gas_16bin,cell_area_um2,12546
 pinto_gas_16bin,core_area_um2,69054.8
 pinto_gas_16bin,die_area_um2,70580.8
 pinto_gas_16bin,excepted_endpoints,0
-pinto_gas_16bin,exceptions,2
-pinto_gas_16bin,hold_slack_ns,0.007537
+pinto_gas_16bin,exceptions,1
+pinto_gas_16bin,hold_slack_ns,0.007576
 pinto_gas_16bin,period_ns,1.25
-pinto_gas_16bin,power_mw,125.891
-pinto_gas_16bin,setup_slack_ns,0.041979
-pinto_gas_16bin,synth_cells,66880
-pinto_gas_16bin,timed_endpoints,66550
-pinto_gas_16bin,wire_length_um,1.2722e+06
+pinto_gas_16bin,power_mw,125.682
+pinto_gas_16bin,setup_slack_ns,0.058774
+pinto_gas_16bin,synth_cells,66963
+pinto_gas_16bin,timed_endpoints,81424
+pinto_gas_16bin,wire_length_um,1.22454e+06
 pinto_gas_16bin_eco,bench_cycles,20889
 pinto_gas_16bin_eco,bench_gather_pairs_per_cycle,4
 pinto_gas_16bin_eco,bench_rank_vertices_per_cycle,1
