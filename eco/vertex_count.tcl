@@ -445,8 +445,10 @@ foreach row $stitched {
 }
 close $stream
 
-# Each leaf buffer is sized so that its registers' mean arrival comes nearest the mean of all
-# registers at the slow corner. New wires are estimated; the rest carry the start's parasitics.
+# Each leaf buffer is sized, and hung on its parent net or the one above it, so that its registers'
+# mean arrival comes nearest the mean of all registers at the slow corner. New wires have no
+# parasitics yet, and the rest carry the start's. In the mended 12-bin layout the ingress leaf on its
+# parent came out 22 ps after the register mean once routed, the tile's latest registers.
 set_propagated_clock [all_clocks]
 proc mean_arrival {pins} {
   set total 0.0
@@ -461,16 +463,36 @@ set clock_sizes [lmap size {2 3 4 6f 8 12} {string cat BUFx${size}_ASAP7_75t_ $c
 foreach {buffer net} [list $ingress_buffer $ingress_clock $apply_buffer $apply_clock] {
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
   set pins [lmap inst $sinks {get_pins "[$inst getName]/CLK"}]
-  set best {}
-  foreach size $clock_sizes {
-    $buffer swapMaster [$db findMaster $size]
-    set mean [mean_arrival $pins]
-    puts [format "ECO: %s as %s, its %d registers at %.1f ps, all registers at %.1f ps" [$buffer getName] $size [llength $pins] $mean $register_mean]
-    if {$best eq "" || abs($mean - $register_mean) < [lindex $best 1]} {
-      set best [list $size [expr {abs($mean - $register_mean)}]]
+  set input [$buffer findITerm A]
+  set parents [list [$input getNet]]
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend parents [[[$iterm getInst] findITerm A] getNet]
     }
   }
-  $buffer swapMaster [$db findMaster [lindex $best 0]]
+  set best {}
+  foreach parent $parents {
+    $input disconnect
+    $input connect $parent
+    foreach size $clock_sizes {
+      $buffer swapMaster [$db findMaster $size]
+      set mean [mean_arrival $pins]
+      puts [format "ECO: %s as %s on %s, its %d registers at %.1f ps, all registers at %.1f ps" [$buffer getName] $size \
+        [$parent getName] [llength $pins] $mean $register_mean]
+      if {$best eq "" || abs($mean - $register_mean) < [lindex $best 2]} {
+        set best [list $size $parent [expr {abs($mean - $register_mean)}]]
+      }
+    }
+  }
+  lassign $best size parent
+  $input disconnect
+  $input connect $parent
+  $buffer swapMaster [$db findMaster $size]
+  if {$parent ne [lindex $parents 0]} {
+    dict unset touched_nets [[lindex $parents 0] getName]
+    dict set touched_nets [$parent getName] $parent
+  }
+  puts "ECO: [$buffer getName] as $size on [$parent getName]"
 }
 legalize
 
