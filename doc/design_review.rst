@@ -411,3 +411,46 @@ records.
        singles and their data flow, and keeps every other check.
      - the floorplan check on the compact tile, and ``make
        check-floorplan-test`` on two bad placements (run compact)
+
+Refill and scan enable review (release 1.5)
+-------------------------------------------
+
+A read of the signed-off RTL against the interface, and of the sign-off modes
+against the plan, raised two faults in every configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - The refill port counted the next spilled bin as owed from the moment
+       the previous bin's last word matched (from gather start for the first),
+       though its request went out only when its gather opened, and it judged
+       a beat held in the pin register against the owed state after the edge
+       that transferred it. A stray beat for bin 0 taken on the edge that
+       raised ``refill_req_valid`` was summed as word 0 and the real word 0
+       dropped, and a stray beat for bin 1 sent during bin 0's ranks was used
+       600 cycles before bin 1's request.
+     - high
+     - One bit a bin records that its request has been offered, set on the
+       first edge that sees it and cleared at gather start, and a bin is owed
+       only with its bit set. The beat is judged in the cycle after its
+       transfer, against what was offered before that edge.
+     - ``make unit-refill-owed`` and ``make tile-refill-stray`` (runs
+       ``stray_first_edge``, ``stray_early_bin``, ``stray_unspilled`` at 12
+       and 16 bins), each seen to fail on the refill port before the mend
+   * - RS-2
+     - Both sign-off modes held ``scan_en`` by case analysis, so no path from
+       it to about 14,000 SE and test-enable pins was timed at any corner, and
+       the hand-off constraints and model carried no requirement at it.
+     - medium
+     - The shift mode leaves ``scan_en`` free under the west edge's 2 ns shift
+       budget. The hand-off constraints of the shift mode keep it free, and
+       the models carry its setup and hold arcs.
+     - sign-off's slack check in the shift mode, and the hand-off read-back
+       of ``scan_en`` (run release-1.5)

@@ -31,8 +31,9 @@ record of the hand-off read-back). Each file serves one step of the chip flow.
    * - Timing with the block as one cell
      - ``pinto_gas_slow.lib``, ``pinto_gas_fast.lib``
      - one model for each corner, written in a session with that corner alone;
-       it serves both modes, since it holds the scan arcs too; no internal clock
-       latency of the SRAMs, whose own views give none
+       it serves both modes, since it holds the scan arcs too, ``scan_en``'s
+       setup and hold included; no internal clock latency of the SRAMs, whose
+       own views give none
    * - Timing of the block's own netlist
      - ``pinto_gas.v``, ``pinto_gas.slow.spef``, ``pinto_gas.fast.spef``
      - the routed netlist with scan chains stitched; ASAP7 has one set of RC
@@ -41,14 +42,17 @@ record of the hand-off read-back). Each file serves one step of the chip flow.
      - ``pinto_gas_func_slow.sdc``, ``pinto_gas_func_fast.sdc``,
        ``pinto_gas_shift_slow.sdc``, ``pinto_gas_shift_fast.sdc``
      - plain SDC in ps and fF, one file for each mode and corner: the clock,
-       ``scan_en`` by mode, drivers, loads, derates and the port budgets
+       ``scan_en`` at 0 in the functional mode and free in shift, drivers,
+       loads, derates and the port budgets
 
-A chip flow that times shift mode on the block's netlist must note one trap.
-With ``scan_en`` held at 1, OpenSTA passes no rising edge through the kit's
-clock gates, so every gated register would be unclocked, although the gates
-are open in the circuit. ``make handoff-check`` therefore reads run-time copies
-of the gate views without the condition on their falling arc, and a chip flow
-needs the same. The timing model is not affected.
+In the shift mode ``scan_en`` is a timed input with the west edge's budget of
+2 ns, so the chip must deliver it, like ``scan_in``, within 2 ns of the clock
+edge at the block's register mean (minimum 0 ps). The models carry its setup
+and hold arcs at each corner. A chip flow that holds ``scan_en`` at 1 by case
+analysis instead must note one trap. OpenSTA then passes no rising edge through
+the kit's clock gates, so every gated register would be unclocked, although
+the gates are open in the circuit. Run-time copies of the gate views without
+the condition on their falling arc avoid it, as ``make handoff-check`` uses.
 
 The constraints give each port budget as a figure at the clock pin, because
 the mean register arrival that it counts from differs between the corners. An
@@ -57,10 +61,7 @@ nearest the mean, and its minimum delay is the minimum budget of 0 ps plus the
 early arrival. An output's delays are its budgets less those arrivals. At SS in functional mode that gives the
 north inputs 825.88 ps and the north outputs 174.12 ps. The derates of the
 constraints apply to the model as well, whose clock-to-output arcs are nominal
-while its setup and hold arcs already hold on-chip variation. In shift mode
-OpenSTA passes no rising edge through the kit's clock gates with ``scan_en`` at
-1 until their views lose the condition on the falling arc, as the read-back's
-run-time copies do.
+while its setup and hold arcs already hold on-chip variation.
 
 Outline and pins
 ----------------
@@ -172,7 +173,9 @@ every clock gate. ASAP7's scan flop has only an inverted output, so each chain
 inverts at every stage. The pattern at ``scan_out`` is the one at ``scan_in``
 after the chain length, inverted when the length is odd. The SRAMs are not on
 the chains. In functional mode ``scan_en`` must be held low, and the scan
-ports then have the north edge's 500 ps budgets.
+ports then have the north edge's 500 ps budgets. In shift every scan port,
+``scan_en`` included, has the 2 ns budget, and ``scan_en`` must rise before the
+first shift edge and fall after the last.
 
 Power
 -----

@@ -592,7 +592,7 @@ There are two sign-off modes and one more SDC for the flow:
    * - shift
      - ``constraints/shift.sdc``
      - 10 ns
-     - 1, by case analysis
+     - free, 2 ns input budget
      - sign-off
    * - flow
      - ``constraints/flow.sdc``
@@ -601,9 +601,14 @@ There are two sign-off modes and one more SDC for the flow:
      - placement, tree and routing
 
 With ``scan_en`` held at 1, the timer passes no edge through a clock gate, so a
-flow that timed the shift mode alone would leave the gated registers without
+flow that timed the shift mode that way would leave the gated registers without
 hold repair (design review, DR-11). The flow therefore times one SDC with
-``scan_en`` free, which covers both the functional and the shift paths. All
+``scan_en`` free, which covers both the functional and the shift paths. The
+shift mode of sign-off leaves ``scan_en`` free as well. It rises before the
+first shift cycle and falls after the last, so its paths to the flops' SE pins
+and to the clock gates' test enables are timed at 10 ns with the west edge's
+2 ns budget, beside the shift paths, and the gated registers keep their clock.
+The functional mode holds it at 0, as the chip does in mission mode. All
 three share the port environment of the limits: drivers, loads, 5% derates on
 cells and nets, 10% on the macros' typical-only views, and the port budgets.
 Budgets count from the mean clock arrival at the registers, and the SDC is read
@@ -1378,7 +1383,8 @@ Release 1.2's routed 12-bin tile (the vertex count ECO), read at 1.111 ns at SS
 with the flow's extraction, fails in these classes. ``scripts/path_classes.tcl``
 groups the endpoints. Its ``scan_enable`` class exists only in the layout
 constraints, which time ``scan_en`` at the functional budget so that the shift
-paths are repaired too. Sign-off holds ``scan_en`` at 0 in the functional mode.
+paths are repaired too. Sign-off holds ``scan_en`` at 0 in the functional mode
+and times it in the shift mode at 10 ns.
 
 .. list-table::
    :header-rows: 1
