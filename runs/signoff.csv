@@ -83,15 +83,15 @@ pinto_gas_eco,bench_cycles,16730
 pinto_gas_eco,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_eco,bench_rank_vertices_per_cycle,1
 pinto_gas_eco,bench_scatter_pairs_per_cycle,4
-pinto_gas_eco,cell_area_um2,10960.1
+pinto_gas_eco,cell_area_um2,10883.6
 pinto_gas_eco,core_area_um2,54743.2
 pinto_gas_eco,die_area_um2,56102.8
 pinto_gas_eco,excepted_endpoints,0
-pinto_gas_eco,exceptions,2
-pinto_gas_eco,hold_slack_ns,0.009033
+pinto_gas_eco,exceptions,1
+pinto_gas_eco,hold_slack_ns,0.004344
 pinto_gas_eco,period_ns,1.25
-pinto_gas_eco,power_mw,104.181
-pinto_gas_eco,setup_slack_ns,0.051257
-pinto_gas_eco,synth_cells,59284
-pinto_gas_eco,timed_endpoints,57798
-pinto_gas_eco,wire_length_um,1.01862e+06
+pinto_gas_eco,power_mw,104.461
+pinto_gas_eco,setup_slack_ns,0.038857
+pinto_gas_eco,synth_cells,59081
+pinto_gas_eco,timed_endpoints,70806
+pinto_gas_eco,wire_length_um,1.01485e+06
