@@ -1895,22 +1895,21 @@ Known gaps
 * The spill-index bound of DR-9 is reached only in the unit bench
   ``unit-spill``, which deposits the counter near 2^24 words. ``scan_out`` is
   checked only by the shift simulation of the final netlist.
-* The drc check draws 117 of the die's 583 windows a run, favouring those with
-  the most wires. Twenty draws covered 397 of them (run drc-windows); the
-  other 186, mostly over the SRAMs and at the die's ends, were never checked.
-* Five draws of the derivative's drc check (seeds 0 to 4) covered 328 of its
-  708 windows (run drc-windows); the other 380 were never checked.
+* The drc check draws part of the die's windows a run (117 of 583 in the 12-bin
+  tile and the grade, 142 of 708 in the 16-bin tiles, 99 of 495 in the compact
+  tile), favouring those with the most wires. Release 1.5's layouts have had
+  only the draws of their own sign-off runs; the further draws of run
+  drc-windows were made on release 1.4's layouts and cover none of these. The
+  windows never drawn were not checked.
 * The two tiles keep the top module and GDS cell name ``pinto_gas``, so a chip
   that places both must rename one.
 * The protocol models were written beside the RTL, not before it, and the bin
   manager model mirrors that RTL, so it must follow when the RTL changes.
 * The vertex count's ECO stage reads skew and insertion before routing with no
   parasitics on its two new clock leaves. The final layouts' own checks measure
-  the leaves. Its stop on a failed clock check was exercised outside the stage,
+  the leaves; on release 1.5's first 12-bin ECO the stage read 76.5 ps and the
+  routed layout 82.8 ps (run release-1.5). Its stop on a failed clock check was exercised outside the stage,
   on a placed netlist made bad on purpose (run own-checks).
-* The ECO tiles' drc windows: each draw of the drc check on an ECO layout covers
-  the same share as on release 1.1's, and the draws made are listed in run
-  drc-windows; the windows never drawn were not checked.
 * The protocol models do not model the vertex count; the reference model and
   the bench do.
 * The Liberty models' writer leaves out paths through the full adders'
@@ -1920,13 +1919,10 @@ Known gaps
   before that, the grade's model was 3.5 ps optimistic on ``spill_ready``'s
   setup at SS. The check compares the model with the same timer that wrote it;
   the hand-off read-back compares it with flat timing.
-* The grade's SRAM clock pins lead the register mean at FF by 9.8 ps or more,
-  further short of the planned 27 ps than the 12-bin tile's 16.9 ps, because
-  their branches were padded to hold skew under 80 ps at SS. Hold repair covers
-  it.
-* The grade's drc windows: each draw covers 117 of its 583 windows, and the
-  draws made are listed in run drc-windows; the windows never drawn were not
-  checked.
+* In release 1.4's layouts the grade's SRAM clock pins led the register mean at
+  FF by 9.8 ps or more, further short of the planned 27 ps than the 12-bin
+  tile's 16.9 ps, because their branches were padded to hold skew under 80 ps
+  at SS. Hold repair covers it.
 * The unit bench of the gather path (``tests/accumulator``) runs on release
   1.1's apply unit only. On release 1.2's, which the ECO tiles, the grade and the compact tile
   use, it leaves ``cfg_count`` unconnected and gets unknown ranks.
@@ -1935,10 +1931,7 @@ Known gaps
   order that pass gave them, and the placer does not move them in its second
   pass. Repair and detailed placement then move them freely; the floorplan
   check finds them where the rule put them.
-* The compact tile's north outputs have 180.1 ps of slack at SS in the flat
-  timing of its views, against 483.1 ps in the 12-bin tile, because the apply
+* The compact tile's north outputs had 180.1 ps of slack at SS in the flat
+  timing of release 1.4's views, against 483.1 ps in the 12-bin tile, because the apply
   unit stands west of the bank row and drives ``rank_data`` across the north
   pins through weak inverters. The budgets are met; the margin is smaller.
-* The compact tile's drc windows: each draw covers 99 of its 495 windows, and
-  19 draws covered 321 (64.8%), short of the 68% reached on the other
-  configurations; the windows never drawn were not checked (run drc-windows).
