@@ -58,8 +58,9 @@ The constraints give each port budget as a figure at the clock pin, because
 the mean register arrival that it counts from differs between the corners. An
 input's maximum delay is its budget plus the late arrival at the register
 nearest the mean, and its minimum delay is the minimum budget of 0 ps plus the
-early arrival. An output's delays are its budgets less those arrivals. At SS in functional mode that gives the
-north inputs 825.88 ps and the north outputs 174.12 ps. The derates of the
+early arrival. An output's delays are its budgets less those arrivals. At SS in
+functional mode that gives the 12-bin tile's north inputs 846.42 ps and its
+north outputs 153.58 ps. The derates of the
 constraints apply to the model as well, whose clock-to-output arcs are nominal
 while its setup and hold arcs already hold on-chip variation.
 
@@ -122,21 +123,22 @@ layout's clock tables (SS and FF) and from sign-off (TT).
      - Mean (ps)
      - Latest (ps)
    * - SS
-     - 285.7
-     - 305.2
-     - 325.3
+     - 307.9
+     - 321.9
+     - 338.0
    * - TT
      -
-     - 225.2
+     - 242.0
      -
    * - FF
-     - 163.5
-     - 177.9
-     - 199.1
+     - 181.1
+     - 194.5
+     - 206.6
 
-Skew at the registers is 37 ps as sign-off measures it, and 75 ps over the
-registers and the SRAM clock pins together, where the SRAMs are clocked 17 to
-54 ps ahead of the register mean by design (their 50 ps input hold). The chip
+Skew at the registers is 32 ps as sign-off measures it, and 76.5 ps over the
+registers and the SRAM clock pins together, where the SRAMs are clocked at
+least 23.6 ps ahead of the register mean at FF by design (their 50 ps input
+hold). The chip
 should balance its tree to the mean insertion delay, since the port budgets
 count from it.
 
@@ -699,3 +701,29 @@ drop inside the block is 1.33% (9.3 mV) on the worse rail, against 1.26%
 
 The scan chains are 16 of 802 or 803 flops, as in the 12-bin tile with the
 vertex count, and SLVT cells are 2.8% of the standard cells (2,106 of 74,392).
+
+Release 1.5: refill owed rule and scan_en timing
+------------------------------------------------
+
+Release 1.5 changes the refill port and lays every configuration out again
+(run release-1.5). What the chip sees:
+
+* The router contract is unchanged, and a router that keeps it sees no
+  change. A refill beat transferred on the edge that raises
+  ``refill_req_valid``, or for a bin whose request has not yet been offered,
+  is now dropped, as the interface has always required.
+* Every abstract equals release 1.4's byte for byte, since every floorplan
+  takes its pins from release 1.1's layout of the 12-bin or 16-bin tile. The
+  grade and the compact tile keep their pins as before.
+* The cells, the clock tree and the routing are new, so every port arc of
+  the models and the hand-off constraints' sums move, and the chip must time
+  against release 1.5's views. On the 12-bin tile the mean register arrival
+  is 321.9 ps at SS and 194.5 ps at FF in the own clock tables, and the skew
+  over registers and SRAM clock pins 76.5 ps.
+* The models carry ``scan_en``'s setup and hold arcs, and the shift mode's
+  hand-off constraints time ``scan_en`` with the 2 ns budget. On the 12-bin
+  tile the read-back finds ``scan_en`` with 7,358 ps of setup slack and
+  90.8 ps of hold slack at SS in the shift mode (48.5 ps of hold at FF), with
+  the model within 1.4 ps of flat timing.
+* Power on the workload at TT is 104.4 mW for the 12-bin tile and 125.7 mW for
+  the 16-bin tile, as sign-off measures them.
