@@ -67,18 +67,18 @@ pinto_gas_compact,bench_cycles,16730
 pinto_gas_compact,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_compact,bench_rank_vertices_per_cycle,1
 pinto_gas_compact,bench_scatter_pairs_per_cycle,4
-pinto_gas_compact,cell_area_um2,10916.7
+pinto_gas_compact,cell_area_um2,10932
 pinto_gas_compact,core_area_um2,45935.2
 pinto_gas_compact,die_area_um2,47113.2
 pinto_gas_compact,excepted_endpoints,0
-pinto_gas_compact,exceptions,2
-pinto_gas_compact,hold_slack_ns,0.005539
+pinto_gas_compact,exceptions,1
+pinto_gas_compact,hold_slack_ns,0.009256
 pinto_gas_compact,period_ns,1.25
-pinto_gas_compact,power_mw,104.417
-pinto_gas_compact,setup_slack_ns,0.073835
-pinto_gas_compact,synth_cells,59498
-pinto_gas_compact,timed_endpoints,57798
-pinto_gas_compact,wire_length_um,986754
+pinto_gas_compact,power_mw,104.055
+pinto_gas_compact,setup_slack_ns,0.076061
+pinto_gas_compact,synth_cells,58959
+pinto_gas_compact,timed_endpoints,70806
+pinto_gas_compact,wire_length_um,983225
 pinto_gas_eco,bench_cycles,16730
 pinto_gas_eco,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_eco,bench_rank_vertices_per_cycle,1
