@@ -469,3 +469,23 @@ run that decided something stands beside this table.
      - 0 beyond a stock block's
      -
      - DRC windows (compact tile)
+   * - layout-1.5-placer (release-1.5)
+     - beb4e97
+     - final database of the 12-bin and 16-bin tiles with the pin placer: 1,497 pin lines of the 12-bin PINS section moved, so discarded
+     - +34.0 (12-bin), flow's extraction
+     - 0
+     - +1.8
+     -
+     - 0
+     -
+     - Release 1.5
+   * - layout-1.5 (release-1.5)
+     - eb4e9c8 to 18857a6
+     - final databases of all six with release 1.1's pins; ECO tiles 252 and 278 cells added, none moved; 12-bin ECO skew 82.8 ps before the leaf-parent choice, 76.7 after
+     - +21.4, +21.4, +44.0, +36.0, +93.7 (grade), +57.9 (compact), flow's extraction
+     - 0
+     - +9.1, +9.2, +9.7, +9.6, +8.0, +9.7
+     -
+     - 0
+     -
+     - Release 1.5
