@@ -51,18 +51,18 @@ pinto_gas_900,bench_cycles,16730
 pinto_gas_900,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_900,bench_rank_vertices_per_cycle,1
 pinto_gas_900,bench_scatter_pairs_per_cycle,4
-pinto_gas_900,cell_area_um2,11199
+pinto_gas_900,cell_area_um2,11177
 pinto_gas_900,core_area_um2,54743.2
 pinto_gas_900,die_area_um2,56102.8
 pinto_gas_900,excepted_endpoints,0
-pinto_gas_900,exceptions,2
-pinto_gas_900,hold_slack_ns,0.007549
+pinto_gas_900,exceptions,1
+pinto_gas_900,hold_slack_ns,0.007435
 pinto_gas_900,period_ns,1.111
-pinto_gas_900,power_mw,117.858
-pinto_gas_900,setup_slack_ns,0.105791
-pinto_gas_900,synth_cells,60167
-pinto_gas_900,timed_endpoints,57798
-pinto_gas_900,wire_length_um,1.04949e+06
+pinto_gas_900,power_mw,117.989
+pinto_gas_900,setup_slack_ns,0.097561
+pinto_gas_900,synth_cells,59939
+pinto_gas_900,timed_endpoints,70806
+pinto_gas_900,wire_length_um,1.03827e+06
 pinto_gas_compact,bench_cycles,16730
 pinto_gas_compact,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_compact,bench_rank_vertices_per_cycle,1
