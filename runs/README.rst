@@ -489,3 +489,13 @@ run that decided something stands beside this table.
      - 0
      -
      - Release 1.5
+   * - signoff (release-1.5)
+     - 3be6f6c and 2724e1d, working build
+     - sign-off with ``--release``: SIGNOFF PASS for the 12-bin tile (29), the 16-bin tile (29) and the 12-bin ECO (30); own checks and read-back pass but the 16-bin tile's SRAM clock lead (-4.2 ps at FF); the grade, the 16-bin ECO and the compact tile not finished
+     - +38.9, +58.8, +38.9, sign-off, extracted
+     - 0
+     - +9.2, +7.6, +4.3, sign-off, FF
+     -
+     - 0
+     - 10,848, 12,546 and 10,884
+     - Release 1.5

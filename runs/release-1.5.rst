@@ -183,15 +183,27 @@ exceptions, constrained), and the grade a whole run.
      - 2724e1d
      - ``SIGNOFF PASS pinto_gas_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
      - +38.9, +4.3
+   * - ``pinto_gas_900``
+     - 2724e1d
+     - ``SIGNOFF FAIL pinto_gas_900 (not signed off): 29 passed; failed: record``,
+       whose figures then went into the record (f966c69); not repeated
+     - +97.6, +7.4
    * - ``pinto_gas_compact``
      - bcf68ac
-     - GRADE_COMPACT_PLACEHOLDER
+     - stopped at the end of the session after 26 checks passed and none
+       failed (gatesim the last), before drc, mutants, goals and the record
      - +76.1, +9.3 (figure run)
+   * - ``pinto_gas_16bin_eco``
+     - 
+     - not run; its figure run was stopped in its last checks
+     - 
 
-Memory bound the schedule. The kernel ended five processes for memory in the
-session: the 12-bin ECO's first sign-off run (after its bench check), the
-first figure runs of the grade and the compact tile, the 16-bin ECO's first
-views and one read-back of the 12-bin ECO; each was run again. A sign-off
+Memory bound the schedule. The kernel ended processes for memory several
+times in the session: the 12-bin ECO's first sign-off run (after its bench
+check) and a clock table of its own checks, the first figure runs of the grade
+and the compact tile and the grade's second, a timing session of the 16-bin
+ECO's first views, and two read-back sessions of the 12-bin ECO. Each was run
+again. A sign-off
 run's own process holds 7 to 10 GB, and its timing sessions 2 to 4 GB each.
 
 The own checks and the read-back on the signed-off layouts:
@@ -213,7 +225,18 @@ The own checks and the read-back on the signed-off layouts:
                      PASS SRAM clock arrival at least 23.7 ps ahead of the register mean
                      PASS hold buffers 4.04%, SLVT 4.1%, utilization 52.0% / 56.4%
                      PASS scan shift: 16 chains of 802 to 803 flops; reset unknowns none
-                     ECO_HANDOFF_PLACEHOLDER
+                     Hand-off read-back: PASS, 112 figures; Abstract check: PASS
+   pinto_gas_900:    PASS clock skew 60.9 ps, insertion delay 326.9 ps
+                     PASS SRAM clock arrival at least 4.7 ps ahead of the register mean
+                     PASS hold buffers 5.47%, SLVT 6.0%, utilization 52.2% / 56.9%
+                     PASS threshold voltage: 0 RVT cells within 100 ps of the worst
+                     PASS scan shift: 16 chains of 802 to 803 flops; reset unknowns none
+                     (read-back stopped at the end of the session)
+   pinto_gas_16bin_eco: PASS clock skew 70.8 ps, insertion delay 272.0 ps
+                     FAIL SRAM clock arrival at least -3.8 ps ahead of the register mean
+                          (g_bin[2].u_buffer.memory.macro/clk, func fast)
+                     PASS hold buffers 4.49%, SLVT 3.9%, utilization 52.0% / 56.2%
+                     PASS scan shift: 16 chains of 919 flops; reset unknowns none
 
 ``scan_en`` in the read-back, shift mode, flat timing against the model (ps):
 
@@ -231,8 +254,10 @@ the early branches less or move bin buffers 2 and 15 onto an earlier branch.
 Not run or not checked
 ----------------------
 
-* The grade's, the 16-bin ECO's and the compact tile's release 1.5 sign-off did
-  not run to its end in the session (above).
+* The grade's repeat run, the end of the compact tile's run (drc, mutants,
+  goals, record) and the 16-bin ECO's sign-off were not made, and the grade's
+  and the 16-bin ECO's read-back not run: the session ended first, and the
+  runs still going were stopped (above).
 * No clean-clone release run and no CI run were made for release 1.5; the
   sign-off runs are of the working build. CI's steps were run one by one on
   the working build where they changed: ``make unit`` (pass), ``make
