@@ -712,9 +712,12 @@ Release 1.5 changes the refill port and lays every configuration out again
   change. A refill beat transferred on the edge that raises
   ``refill_req_valid``, or for a bin whose request has not yet been offered,
   is now dropped, as the interface has always required.
-* Every abstract equals release 1.4's byte for byte, since every floorplan
-  takes its pins from release 1.1's layout of the 12-bin or 16-bin tile. The
-  grade and the compact tile keep their pins as before.
+* Every floorplan takes its pins from release 1.1's layout of the 12-bin or
+  16-bin tile. The 12-bin and 16-bin abstracts equal release 1.4's byte for
+  byte, the views stage finds the ECO tiles' equal to their start tiles' and
+  the grade's to the 12-bin ECO's, and the compact tile's pins moved by one
+  offset on each edge against the 12-bin ECO's, as before. The compact
+  abstract was not compared with release 1.4's file itself.
 * The cells, the clock tree and the routing are new, so every port arc of
   the models and the hand-off constraints' sums move, and the chip must time
   against release 1.5's views. On the 12-bin tile the mean register arrival
