@@ -15,7 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # No case analysis on scan_en here. In the circuit scan_en at 1 opens every clock gate, but the
 # timer passes no rising edge through a gate whose test enable is held at 1, so the registers behind
 # the gates would have no clock and their shift paths no hold repair. Left free, both the D and the
-# SI paths of every register are timed and repaired in one pass, and sign-off holds scan_en by mode.
+# SI paths of every register are timed and repaired in one pass. Sign-off's functional mode holds
+# scan_en at 0, and its shift mode times scan_en as a signal under the west edge's shift budgets.
 
 source [file join [file dirname [info script]] ports.sdc]
 
