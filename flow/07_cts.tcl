@@ -132,15 +132,18 @@ foreach corner $corners {
 # buffer, so that the register tree gains a single pin. Branches taken off the tree's own nets loaded
 # its trunk by up to 30 fF, made the gated registers below 50 ps late at the slow corner, and still
 # arrived after the register mean.
-# Macro columns within 100 um share a node. Stretches between nodes are split evenly into at most
-# 110 um, since below that a buffer costs more delay than the wire it saves. Each macro's last buffer
-# stands at its clock pin, because the pin's load made a drop from the channel 55 ps long at the fast corner.
+# Macro columns within a span of the tile's settings (100 um unless set) share a node. Stretches
+# between nodes are split evenly into at most 110 um, since below that a buffer costs more delay than
+# the wire it saves. Each macro's last buffer stands at its clock pin, because the pin's load made a
+# drop from the channel 55 ps long at the fast corner. Where the tile's settings ask for it, the
+# farthest group on each side has a chain of its own from the trunk's root, so that it waits on no
+# nearer node's load (the 16-bin tile, whose end bins otherwise arrived after the register mean).
 set root [$block findInst clkbuf_0_clk]
 lassign [pin_centre [$root findITerm A]] root_x root_y
 set port_net [[$root findITerm A] getNet]
-set trunk_cell BUFx16f_ASAP7_75t_$clock_flavour
+set trunk_cell BUFx${macro_trunk_size}_ASAP7_75t_$clock_flavour
 set macro_root [add_clock_buffer clock_macro_root $macro_cell $root_x [expr {$root_y + 0.54}] $port_net {}]
-set group_span 100.0
+set group_span $macro_group_span
 set stretch 110.0
 
 set columns {}
@@ -162,6 +165,10 @@ foreach side {-1 1} {
     set group [lmap column $here {expr {[lindex $column 0] <= $first + $group_span ? $column : [continue]}}]
     set here [lrange $here [llength $group] end]
     set node [expr {($first + [lindex $group end 0]) / 2}]
+    if {$macro_far_chain && ![llength $here]} {
+      set net $macro_root
+      set reached 0.0
+    }
     set count [expr {max(1, int(ceil(($node - $reached) / $stretch)))}]
     for {set i 1} {$i <= $count} {incr i} {
       set net [add_clock_buffer clock_macro_node_[incr node_count] $trunk_cell \

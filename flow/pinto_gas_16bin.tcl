@@ -15,5 +15,14 @@ set core_rows 436
 # 350 ps limit; SLVT cells take 53 ps off that (runs, 16-bin clock tree).
 set clock_flavour SL
 
+# SRAM clock trunk. With the 12-bin tile's trunk, the end bins' branches (bins 0 to 3 and 12 to 15)
+# hung on nodes that also fed nearer columns, and bins 2 and 15 were clocked up to 9 ps after the
+# register mean at the fast corner before routing (4.2 ps after it routed). Columns within 60 um share
+# a node, the farthest group on each side has a chain of its own, and BUFx12f trunk buffers: the
+# latest SRAM pin then stood 6.3 ps ahead of the register mean at the fast corner before routing.
+set macro_group_span 60.0
+set macro_trunk_size 12f
+set macro_far_chain 1
+
 # Every signal pin where release 1.1's layout put it, so that later layouts keep the abstract
 set pin_def flow/pins/pinto_gas_16bin.pins

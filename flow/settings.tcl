@@ -150,6 +150,18 @@ if {![info exists macro_slow_spread]} {
     set macro_slow_spread 55.0
 }
 
+# SRAM clock trunk: macro columns within this span (um) share a node, the trunk's buffer size, and
+# whether the farthest group on each side gets a chain of its own from the trunk's root
+if {![info exists macro_group_span]} {
+    set macro_group_span 100.0
+}
+if {![info exists macro_trunk_size]} {
+    set macro_trunk_size 16f
+}
+if {![info exists macro_far_chain]} {
+    set macro_far_chain 0
+}
+
 # Hold buffers, which the dont-use list above bars outside hold repair
 if {![info exists hold_cells]} {
     set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
