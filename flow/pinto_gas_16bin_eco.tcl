@@ -6,4 +6,4 @@ set start_dir $build_dir/flow
 set build_dir build/pinto_gas_16bin_eco
 
 # The start tile's final DEF of release 1.5, which the ECO must start from
-set start_def_sha256 c85d1783bf470bdc3a7617a4a34421d3a9c235a14e115fc6a22262ba5b41b504
+set start_def_sha256 d35bc22c0fa867bc4061edf45b3b179b050f51c8bee3f9628a7d8ae5c915bd1e
