@@ -19,18 +19,18 @@ pinto_gas_16bin,bench_cycles,20889
 pinto_gas_16bin,bench_gather_pairs_per_cycle,4
 pinto_gas_16bin,bench_rank_vertices_per_cycle,1
 pinto_gas_16bin,bench_scatter_pairs_per_cycle,4
-pinto_gas_16bin,cell_area_um2,12546
+pinto_gas_16bin,cell_area_um2,12594.6
 pinto_gas_16bin,core_area_um2,69054.8
 pinto_gas_16bin,die_area_um2,70580.8
 pinto_gas_16bin,excepted_endpoints,0
 pinto_gas_16bin,exceptions,1
-pinto_gas_16bin,hold_slack_ns,0.007576
+pinto_gas_16bin,hold_slack_ns,0.002047
 pinto_gas_16bin,period_ns,1.25
-pinto_gas_16bin,power_mw,125.682
-pinto_gas_16bin,setup_slack_ns,0.058774
+pinto_gas_16bin,power_mw,125.715
+pinto_gas_16bin,setup_slack_ns,0.074781
 pinto_gas_16bin,synth_cells,66963
 pinto_gas_16bin,timed_endpoints,81424
-pinto_gas_16bin,wire_length_um,1.22454e+06
+pinto_gas_16bin,wire_length_um,1.22569e+06
 pinto_gas_16bin_eco,bench_cycles,20889
 pinto_gas_16bin_eco,bench_gather_pairs_per_cycle,4
 pinto_gas_16bin_eco,bench_rank_vertices_per_cycle,1
