@@ -14,7 +14,7 @@ RTL = $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
 
-.PHONY: $(TILE_TARGETS) unit check release-judge-test FORCE
+.PHONY: $(TILE_TARGETS) unit check release-judge-test results-table FORCE
 
 ifeq ($(TILE),)
 $(TILE_TARGETS):
@@ -162,6 +162,11 @@ endif
 # The test command: every landing check, with a count of passed and failed steps
 check:
 	scripts/ci_steps.sh
+
+# The README's results table, from each configuration's last whole sign-off report, its own checks'
+# logs and its read-back
+results-table:
+	@python3 scripts/results_table.py
 
 # The release run's judgement on status tables: one that passes, and three that must fail (a failed
 # verdict, a failed make and a missing configuration)
