@@ -728,5 +728,13 @@ Release 1.5 changes the refill port and lays every configuration out again
   tile the read-back finds ``scan_en`` with 7,358 ps of setup slack and
   90.8 ps of hold slack at SS in the shift mode (48.5 ps of hold at FF), with
   the model within 1.4 ps of flat timing.
+* The 16-bin tiles' SRAM clock trunk differs from the 12-bin tile's: the end
+  groups of bin buffers have a chain of their own, so their SRAM clocks lead
+  the register mean at FF by 12.0 ps or more. The 16-bin tile's mean register
+  arrival is 252.7 ps at SS and 155.5 ps at FF in the own clock tables, and
+  the skew over registers and SRAM clock pins 62.3 ps. Its least hold slack,
+  +2.0 ps at FF, is the input path from ``scan_in[7]`` at the west edge's
+  minimum input delay of 0, so the chip must not change ``scan_in`` earlier
+  than that budget allows.
 * Power on the workload at TT is 104.4 mW for the 12-bin tile and 125.7 mW for
   the 16-bin tile, as sign-off measures them.

@@ -854,7 +854,11 @@ beside the root buffer, so the register tree gains a single pin (about 4 ps
 later everywhere). The trunk runs east and west along the central channel with
 BUFx16f nodes. Macro columns within 100 um of each other share a node, and the
 stretch up to a node is split evenly into pieces of at most 110 um. Each macro
-has a BUFx12 at its clock pin, driven from its node.
+has a BUFx12 at its clock pin, driven from its node. The 16-bin tile's strip is
+longer, and its trunk differs by three tile settings: columns within 60 um
+share a node, the nodes are BUFx12f, and the farthest group on each side has
+a chain of its own from the trunk's first buffer, so that it waits on no
+nearer node's load (16-bin derivative, Clock tree).
 
 In the first full pass each macro's buffer hung on a trunk net of the register
 tree instead. Its wire loaded that net by up to 30 fF and made the gated
@@ -1231,6 +1235,13 @@ midpoint, so the cells, not the floorplan, set the insertion. The SLVT tree is
      - 82.4
      - 70.8
      -
+
+In release 1.5 the 16-bin tile's first layout, with the 12-bin tile's SRAM
+trunk, clocked bin buffer 2 4.2 ps after the register mean at FF: the end
+groups hung on the last node of a chain whose nodes also fed the nearer
+columns. With the 16-bin trunk settings above, its SRAM pins lead the register
+mean at FF by 12.0 to 23.9 ps after routing, with 62.3 ps of skew and 270.7 ps
+of insertion at SS (run record release-1.5, section 16-bin SRAM clock trunk).
 
 Vertex count (release 1.2)
 --------------------------

@@ -489,6 +489,26 @@ run that decided something stands beside this table.
      - 0
      -
      - Release 1.5
+   * - clock-trunk-16 (release-1.5)
+     - 1bf4d5e, scratch folder
+     - clock tree stage of the 16-bin tile from its placement, nine trunk variants: latest SRAM pin's lead on the register mean at FF from -23.7 to +6.3 ps (+6.3 taken)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5, section 16-bin SRAM clock trunk
+   * - layout-1.5-16bin (release-1.5)
+     - 0956d19 and d7bf7e4
+     - final databases of the 16-bin tile (SRAM lead 12.0 ps or more, skew 62.3 ps) and its ECO (273 cells added, none moved); the other four laid out again, byte for byte equal
+     - +58.8, +59.3, flow's extraction
+     - 0
+     - +6.7, +6.7
+     -
+     - 0
+     -
+     - Release 1.5
    * - signoff (release-1.5)
      - 3be6f6c and 2724e1d, working build
      - sign-off with ``--release``: SIGNOFF PASS for the 12-bin tile (29), the 16-bin tile (29) and the 12-bin ECO (30); own checks and read-back pass but the 16-bin tile's SRAM clock lead (-4.2 ps at FF); the grade, the 16-bin ECO and the compact tile not finished
@@ -498,4 +518,14 @@ run that decided something stands beside this table.
      -
      - 0
      - 10,848, 12,546 and 10,884
+     - Release 1.5
+   * - signoff-2 (release-1.5)
+     - 1bf4d5e, 5d8e485, a885df8 and 6a8295d, working build
+     - sign-off with ``--release``: SIGNOFF PASS for the compact tile (30), the grade (30), the 16-bin ECO (30) and the 16-bin tile's second layout (29); own checks and read-back pass on all four; three sign-off runs ended by the kernel for memory and run again
+     - +76.1, +97.6, +74.8, +74.8, sign-off, extracted
+     - 0
+     - +9.3, +7.4, +2.2, +2.0, sign-off, FF
+     -
+     - 0
+     - 10,932, 11,177, 12,631 and 12,595
      - Release 1.5

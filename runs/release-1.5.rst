@@ -105,17 +105,17 @@ Two own checks stopped on the new layouts and were mended before sign-off:
      - +21.4, +9.1
      -
    * - ``pinto_gas_16bin``
-     - c85d1783...
-     - +44.0, +9.7
+     - d35bc22c... (first layout c85d1783...)
+     - +58.8, +6.7 (first +44.0, +9.7)
      -
    * - ``pinto_gas_eco``
      - 5addee48...
      - +21.4, +9.2
      - 252, none moved
    * - ``pinto_gas_16bin_eco``
-     - aa0a99ef...
-     - +36.0, +9.6
-     - 278, none moved
+     - 2bbcb952... (first layout aa0a99ef...)
+     - +59.3, +6.7 (first +36.0, +9.6)
+     - 273, none moved (first 278)
    * - ``pinto_gas_900``
      - 1036be10...
      - +93.7, +8.0
@@ -125,9 +125,71 @@ Two own checks stopped on the new layouts and were mended before sign-off:
      - +57.9, +9.7
      -
 
-The 16-bin ECO was run twice. A make that wrote its clock tables started the
+The first 16-bin ECO was run twice. A make that wrote its clock tables started the
 ECO stage again while the first one ran, and both wrote one folder; the
 stage was then run alone, and its final DEF equals the first one's.
+
+16-bin SRAM clock trunk
+-----------------------
+
+The first release 1.5 layout of the 16-bin tile failed the own SRAM clock
+check: bin buffer 2's clock pin arrived 4.2 ps after the register mean at FF,
+and bin buffer 15's level with it. Its trunk was the 12-bin tile's: columns
+within 100 um share a BUFx16f node, and the nodes form one chain a side. The
+end groups (bins 0 to 3 and 12 to 15) hung on the last node of a chain whose
+nodes also fed the nearer columns' long drops, so each of those nodes took 25
+to 35 ps at FF; a trace of the clock tree stage's database put bin 2's node
+output at 130 ps and its pin at 173.3 ps, against a register mean of 165.7 ps.
+Bins 2 and 15 were not padded at all, so only a faster branch could mend them.
+
+Trials of the clock tree stage alone, from the same placement in a scratch
+folder (the latest SRAM pin's lead on the register mean at FF before
+routing; positive is ahead):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk
+     - Latest SRAM pin's lead (ps)
+   * - as the 12-bin tile (the failed layout's stage, repeated exactly)
+     - -8.8
+   * - columns within 60 um share a node
+     - -7.1
+   * - BUFx24 trunk buffers
+     - -23.7
+   * - a chain of its own for the farthest group on each side
+     - -1.8
+   * - own chain, 60 um
+     - +0.7
+   * - own chain, 60 um, stretches of 160 um
+     - +5.6
+   * - own chain, 60 um, BUFx16f at each macro pin
+     - +6.1
+   * - own chain, 60 um, BUFx8 at each macro pin
+     - +3.6
+   * - own chain, 60 um, BUFx12f trunk buffers
+     - +6.3
+
+Three tile settings now shape the trunk (``macro_group_span``,
+``macro_trunk_size``, ``macro_far_chain``), whose defaults are the previous
+trunk, and the 16-bin tile takes the last row of the table. Routed, the 16-bin
+tile's own checks pass: its SRAM pins lead the register mean at FF by 12.0
+(``g_bin[4]``) to 23.9 ps, short of the planned 27 ps, and lead the latest
+register at SS by at most 62.3 ps; skew 62.3 ps (was 71.3), insertion
+270.7 ps (was 272.0), largest clock slew 61.5 ps at SS. Its final DEF is d35bc22c..., and the
+16-bin ECO on it adds 273 cells and moves none (final DEF 2bbcb952...).
+
+With the SRAM clocks earlier, the 16-bin tile's worst hold at FF is the
+input path from ``scan_in[7]`` to the first register of chain 7, whose clock
+arrives 24 ps after the port budget's reference pin: +2.0 ps at sign-off
+(+7.6 on the first layout). The flow's own report after the final stage gave
++6.7 ps.
+
+The other tiles were laid out again with these settings and with the layout
+constraints' corrected comment (commits 0cd7f4b and 0956d19), and their final
+DEFs came out byte for byte equal to those that were signed off: 12-bin
+39922d4d..., 12-bin ECO 5addee48..., grade 1036be10... and compact
+bf873370...
 
 scan_en
 -------
@@ -162,7 +224,9 @@ run had no ``scan_en`` arc while flat timing now timed ``scan_en``; the views
 stage and the read-back were changed (765681a) before the runs below. The
 ECO tiles, the grade and the compact tile first had runs of the checks that
 give the recorded figures (size, placement, routing, power, slack,
-exceptions, constrained), and the grade a whole run.
+exceptions, constrained), and the grade a whole run. The second layouts of
+the 16-bin tiles each had such a run with ``--record``, which renewed their
+rows of ``runs/signoff.csv`` (9b98272, a885df8), before their whole runs.
 
 .. list-table::
    :header-rows: 1
@@ -176,27 +240,35 @@ exceptions, constrained), and the grade a whole run.
      - ``SIGNOFF PASS pinto_gas: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
      - +38.9, +9.2
    * - ``pinto_gas_16bin``
-     - 3be6f6c
+     - 6a8295d
      - ``SIGNOFF PASS pinto_gas_16bin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
-     - +58.8, +7.6
+     - +74.8, +2.0 (first layout at 3be6f6c: ``SIGNOFF PASS``, 29 passed,
+       +58.8, +7.6)
    * - ``pinto_gas_eco``
      - 2724e1d
      - ``SIGNOFF PASS pinto_gas_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
      - +38.9, +4.3
    * - ``pinto_gas_900``
-     - 2724e1d
-     - ``SIGNOFF FAIL pinto_gas_900 (not signed off): 29 passed; failed: record``,
-       whose figures then went into the record (f966c69); not repeated
+     - 5d8e485
+     - ``SIGNOFF PASS pinto_gas_900: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+       (the first whole run, at 2724e1d, failed only the record, whose
+       figures then went in at f966c69)
      - +97.6, +7.4
    * - ``pinto_gas_compact``
-     - bcf68ac
-     - stopped at the end of the session after 26 checks passed and none
-       failed (gatesim the last), before drc, mutants, goals and the record
-     - +76.1, +9.3 (figure run)
+     - 1bf4d5e
+     - ``SIGNOFF PASS pinto_gas_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+     - +76.1, +9.3
    * - ``pinto_gas_16bin_eco``
-     - 
-     - not run; its figure run was stopped in its last checks
-     - 
+     - a885df8
+     - ``SIGNOFF PASS pinto_gas_16bin_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+     - +74.8, +2.2
+
+The runs of the 12-bin tile, the 12-bin ECO, the grade and the compact tile
+judged final DEFs that the later commits rebuild byte for byte (section 16-bin
+SRAM clock trunk). Between their commits and the present one the changes are
+the layout constraints' comment, the 16-bin tile's trunk settings with the
+clock tree stage that reads them, the 16-bin tiles' layouts, the generator of
+the README's results table, documents and records.
 
 Memory bound the schedule. The kernel ended processes for memory several
 times in the session: the 12-bin ECO's first sign-off run (after its bench
@@ -204,9 +276,19 @@ check) and a clock table of its own checks, the first figure runs of the grade
 and the compact tile and the grade's second, a timing session of the 16-bin
 ECO's first views, and two read-back sessions of the 12-bin ECO. Each was run
 again. A sign-off
-run's own process holds 7 to 10 GB, and its timing sessions 2 to 4 GB each.
+run's own process holds 7 to 14 GB, and its timing sessions 2 to 7 GB each.
+In the second session three runs side by side no longer fitted either: the
+kernel ended the grade's first whole run of that session (37 minutes in,
+with the 16-bin ECO's own checks beside three sign-off runs) and the 16-bin
+tile's whole run twice (beside two other sign-off runs and a layout, and
+again at a higher OOM score beside two others, to see whether it fitted). Later own checks and
+layouts ran at a higher OOM score than the sign-off runs, so the kernel ended
+those first (the 12-bin ECO stage once, three timing sessions of the compact
+tile's own checks). Each was run again; at most two sign-off runs were then
+side by side.
 
-The own checks and the read-back on the signed-off layouts:
+The own checks and the read-back on the signed-off layouts (the 12-bin tile
+and its ECO in the first session, the others in the second):
 
 ::
 
@@ -215,10 +297,10 @@ The own checks and the read-back on the signed-off layouts:
                      PASS hold buffers 4.04%, SLVT 4.1%, utilization 52.0% / 56.3%
                      PASS scan shift: 16 chains of 800 to 801 flops; reset unknowns none
                      Hand-off read-back: PASS, 112 figures; Abstract check: PASS
-   pinto_gas_16bin:  PASS clock skew 71.3 ps, insertion delay 272.0 ps
-                     FAIL SRAM clock arrival at least -4.2 ps ahead of the register mean
-                          (g_bin[2].u_buffer.memory.macro/clk, func fast)
-                     PASS hold buffers 4.50%, SLVT 3.9%, utilization 52.0% / 56.2%
+   pinto_gas_16bin:  PASS clock skew 62.3 ps, insertion delay 270.7 ps
+                     PASS SRAM clock arrival at least 12.0 ps ahead of the register mean
+                          (first layout: FAIL, -4.2 ps at g_bin[2], func fast)
+                     PASS hold buffers 5.06%, SLVT 4.2%, utilization 52.0% / 56.2%
                      PASS scan shift: 16 chains of 916 to 917 flops; reset unknowns none
                      Hand-off read-back: PASS, 112 figures; Abstract check: PASS
    pinto_gas_eco:    PASS clock skew 76.7 ps, insertion delay 338.6 ps
@@ -231,35 +313,37 @@ The own checks and the read-back on the signed-off layouts:
                      PASS hold buffers 5.47%, SLVT 6.0%, utilization 52.2% / 56.9%
                      PASS threshold voltage: 0 RVT cells within 100 ps of the worst
                      PASS scan shift: 16 chains of 802 to 803 flops; reset unknowns none
-                     (read-back stopped at the end of the session)
-   pinto_gas_16bin_eco: PASS clock skew 70.8 ps, insertion delay 272.0 ps
-                     FAIL SRAM clock arrival at least -3.8 ps ahead of the register mean
-                          (g_bin[2].u_buffer.memory.macro/clk, func fast)
-                     PASS hold buffers 4.49%, SLVT 3.9%, utilization 52.0% / 56.2%
+                     Hand-off read-back: PASS, 112 figures; Abstract check: PASS
+   pinto_gas_16bin_eco: PASS clock skew 62.3 ps, insertion delay 270.7 ps
+                     PASS SRAM clock arrival at least 12.1 ps ahead of the register mean
+                          (first layout: FAIL, -3.8 ps)
+                     PASS hold buffers 5.05%, SLVT 4.2%, utilization 52.0% / 56.3%
                      PASS scan shift: 16 chains of 919 flops; reset unknowns none
+                     Hand-off read-back: PASS, 112 figures; Abstract check: PASS
+   pinto_gas_compact: PASS clock skew 50.2 ps, insertion delay 288.0 ps
+                     PASS SRAM clock arrival at least 4.0 ps ahead of the register mean
+                     PASS hold buffers 4.66%, SLVT 2.5%, utilization 62.0% (its own outline rule)
+                     PASS scan shift: 16 chains of 802 to 803 flops; reset unknowns none
+                     Hand-off read-back: PASS, 112 figures; Abstract check: PASS
+
+The 16-bin tile's LEF of the second layout equals release 1.4's byte for byte
+(compared with the file that commit 85e13d2 builds), and the views stage finds
+its ECO's equal to it.
 
 ``scan_en`` in the read-back, shift mode, flat timing against the model (ps):
 
 ::
 
    pinto_gas        SS setup 7357.98 / 7358.91   hold 90.82 / 89.46   FF hold 48.52 / 47.36
-   pinto_gas_16bin  SS setup 7408.66 / 7409.12   hold 69.96 / 69.31   FF hold 34.00 / 33.50
-
-The 16-bin tile's SRAM clock check fails on the own rule that every SRAM clock
-pin leads the register mean; sign-off's hold check, which covers the SRAM
-inputs, passes by 7.6 ps at FF. Its clock pins spread from 4.2 ps after the
-mean to 37.0 ps ahead of it at FF. The next layout of the 16-bin tile must pad
-the early branches less or move bin buffers 2 and 15 onto an earlier branch.
+   pinto_gas_16bin  SS setup 7403.34 / 7403.88   hold 104.26 / 103.76  FF hold 67.63 / 67.08
 
 Not run or not checked
 ----------------------
 
-* The grade's repeat run, the end of the compact tile's run (drc, mutants,
-  goals, record) and the 16-bin ECO's sign-off were not made, and the grade's
-  and the 16-bin ECO's read-back not run: the session ended first, and the
-  runs still going were stopped (above).
-* No clean-clone release run and no CI run were made for release 1.5; the
-  sign-off runs are of the working build. CI's steps were run one by one on
+* No clean-clone release run was made for release 1.5; the sign-off runs are
+  of the working build. CI passed on the landing of commit 1bf4d5e, before
+  the 16-bin tiles' second layout, whose change lies in the clock tree stage
+  that CI does not run. Before that landing CI's steps were run one by one on
   the working build where they changed: ``make unit`` (pass), ``make
   tile-refill-stray`` (pass), the floorplan check of the four placed tiles and
   its bad-input test of the compact tile (pass), equivalence of the four placed
