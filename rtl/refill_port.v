@@ -109,21 +109,27 @@ module refill_port #(
 
     // Requests. refill_req_ready only clears the valid registers, and request_held
     // copies refill_req_valid for the logic here so the pin's register drives the pin.
+    // offer_first is high in the first cycle of each offer only: refill_req_valid is
+    // low for at least a cycle between two requests.
     reg request_held;
+    reg offer_first;
 
     always @(posedge clk) begin
         if (rst) begin
             to_request <= {NUM_BINS{1'b0}};
             refill_req_valid <= 1'b0;
             request_held <= 1'b0;
+            offer_first <= 1'b0;
         end else if (!request_held) begin
             to_request <= (to_request & ~request_first) | (gather_open & spilled_bins);
+            offer_first <= seen_request;
             if (seen_request) begin
                 refill_req_valid <= 1'b1;
                 request_held <= 1'b1;
             end
         end else begin
             to_request <= to_request | (gather_open & spilled_bins);
+            offer_first <= 1'b0;
             if (refill_req_ready) begin
                 refill_req_valid <= 1'b0;
                 request_held <= 1'b0;
@@ -138,9 +144,11 @@ module refill_port #(
         end
     end
 
-    // Bins whose request has been offered. A beat is judged in the cycle after its
-    // transfer, when this register holds what was offered before that edge, so a beat
-    // taken on the edge that raises refill_req_valid is not yet owed.
+    // Bins whose request has been offered in this pass. A bit is set by the first
+    // cycle of an offer, so a request of the previous pass that is still offered at
+    // gather_start sets nothing. A beat is judged in the cycle after its transfer,
+    // when this register holds what was offered before that edge, so a beat taken on
+    // the edge that raises refill_req_valid is not yet owed.
     reg [NUM_BINS-1:0] offered;
 
     always @(posedge clk) begin
@@ -148,7 +156,7 @@ module refill_port #(
             offered <= {NUM_BINS{1'b0}};
         else
             for (b = 0; b < NUM_BINS; b = b + 1)
-                if (refill_req_valid & (refill_req_bin == b[4:0]))
+                if (offer_first & (refill_req_bin == b[4:0]))
                     offered[b] <= 1'b1;
     end
 
