@@ -173,7 +173,9 @@ module refill_owed_tb;
             stray_edge = -1;
             first_word_edge = -1;
         end else begin
-            // Requests, owed from the cycle they are first offered
+            // Requests, owed from the cycle they are first offered, in bin order within a gather
+            if (gather_start)
+                last_request_bin = -1;
             if (refill_req_valid && !request_before)
                 rise_edge = edge_count - 1;
             if (refill_req_valid && !request_pending) begin
@@ -282,6 +284,21 @@ module refill_owed_tb;
             end
             if (refill_req_valid !== 1'b1)
                 $fatal(1, "FAIL refill owed %0s: no refill request within %0d cycles", test_name, WAIT_LIMIT);
+        end
+    endtask
+
+    task wait_offered;
+        input integer count;
+        integer waited;
+        begin
+            waited = 0;
+            while (requests_offered < count && waited < WAIT_LIMIT) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (requests_offered < count)
+                $fatal(1, "FAIL refill owed %0s: request %0d not offered within %0d cycles", test_name, count,
+                       WAIT_LIMIT);
         end
     endtask
 
@@ -475,6 +492,83 @@ module refill_owed_tb;
         end
     endtask
 
+    // A request answered in full but never accepted in its own pass is still offered when the
+    // next gather starts, and a stray beat for its bin comes before the new request
+    task run_held_past_pass;
+        begin
+            test_name = "held_past_pass";
+            reset_port;
+            set_spills(0, 14);
+            refill_req_ready = 1'b0;
+
+            start_gather;
+            wait_request;
+            send_words(0, 0, 14);
+            wait_popped(14);
+            wait_edges(40);
+
+            // Next pass
+            set_spills(0, 28);
+            start_gather;
+            wait_edges(20);
+            send_beat(0, 0, stray_word(0));
+            if (requests_accepted != 0 || requests_offered != 1 || refill_req_valid !== 1'b1)
+                $fatal(1, "FAIL refill owed %0s: the old request was not still offered when the stray beat was sent",
+                       test_name);
+            wait_edges(40);
+            refill_req_ready = 1'b1;
+            wait_offered(2);
+            send_words(0, 0, 28);
+            finish_test(42, 1);
+            if (requests_accepted != 2)
+                miss("requests not accepted once each");
+        end
+    endtask
+
+    // Bin 1's request is held past the end of its pass and accepted as the next gather starts.
+    // The stray beat for bin 1 comes after bin 0's words, long before bin 1's new request.
+    task run_held_other_bin;
+        begin
+            test_name = "held_other_bin";
+            reset_port;
+            set_spills(0, 20);
+            set_spills(1, 14);
+
+            start_gather;
+            wait_request;
+            send_words(0, 0, 20);
+            wait_popped(20);
+            refill_req_ready = 1'b0;
+            wait_edges(40);
+            open_gather(1);
+            wait_offered(2);
+            send_words(1, 0, 14);
+            wait_popped(34);
+            wait_edges(40);
+
+            // Next pass
+            set_spills(0, 18);
+            set_spills(1, 16);
+            start_gather;
+            if (requests_accepted != 1 || refill_req_valid !== 1'b1 || refill_req_bin !== 5'd1)
+                $fatal(1, "FAIL refill owed %0s: bin 1's request was not still offered when the gather started",
+                       test_name);
+            refill_req_ready = 1'b1;
+            wait_offered(3);
+            send_words(0, 0, 18);
+            wait_popped(52);
+            wait_edges(100);
+            send_beat(1, 0, stray_word(0));
+            wait_edges(600);
+            open_gather(1);
+            wait_offered(4);
+            send_words(1, 0, 16);
+            finish_test(68, 1);
+            if (requests_accepted != 4)
+                miss("requests not accepted once each");
+        end
+    endtask
+
     reg [8*24-1:0] selected;
     integer any;
 
@@ -495,6 +589,10 @@ module refill_owed_tb;
             run_unspilled_first;
         if (any || selected == "owed_unaccepted")
             run_owed_unaccepted;
+        if (any || selected == "held_past_pass")
+            run_held_past_pass;
+        if (any || selected == "held_other_bin")
+            run_held_other_bin;
 
         if (tests_run == 0)
             $fatal(1, "FAIL refill owed: unknown test %0s", selected);
