@@ -437,10 +437,11 @@ against the plan, raised two faults in every configuration.
        dropped, and a stray beat for bin 1 sent during bin 0's ranks was used
        600 cycles before bin 1's request.
      - high
-     - One bit a bin records that its request has been offered, set on the
-       first edge that sees it and cleared at gather start, and a bin is owed
-       only with its bit set. The beat is judged in the cycle after its
-       transfer, against what was offered before that edge.
+     - One bit a bin records that its request has been offered in this
+       pass, set in the first cycle of the offer and cleared at gather start
+       (RS-3), and a bin is owed only with its bit set. The beat is judged in
+       the cycle after its transfer, against what was offered before that
+       edge.
      - ``make unit-refill-owed`` and ``make tile-refill-stray`` (runs
        ``stray_first_edge``, ``stray_early_bin``, ``stray_unspilled`` at 12
        and 16 bins), each seen to fail on the refill port before the mend
@@ -454,3 +455,35 @@ against the plan, raised two faults in every configuration.
        the models carry its setup and hold arcs.
      - sign-off's slack check in the shift mode, and the hand-off read-back
        of ``scan_en`` (run release-1.5)
+
+Held refill request review (release 1.6)
+----------------------------------------
+
+A further read of the refill port against the interface found one case left
+by RS-1's mend, in every configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-3
+     - The offered bit was set on every edge with the bin's request offered.
+       A request of the previous pass that the router answered but had not
+       accepted by gather start set its bin's bit again in the new pass, so
+       a stray beat for that bin, sent before the new pass's request for it,
+       was summed as word 0 and the real word 0 dropped (one bin held over,
+       and bin 1 held over while bin 0's ranks came out).
+     - high
+     - A register high only in the first cycle of each offer sets the bit.
+       ``refill_req_valid`` is low for at least a cycle between requests, so
+       every offer has that cycle, and a request still offered from the
+       previous pass sets nothing.
+     - ``make unit-refill-owed`` (tests ``held_past_pass``,
+       ``held_other_bin``) and ``make tile-refill-stray`` (runs
+       ``stray_held_pass``, ``stray_held_bin`` at 12 and 16 bins), each seen
+       to fail on release 1.5's refill port

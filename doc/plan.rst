@@ -339,11 +339,14 @@ words, and all spill beats accepted. It takes the bins in order, and when the
 gather of a bin that spilled starts, the refill port requests that bin's words
 (count = the bin's spill index). A refill beat is registered at the pins, checked
 against the bin and index owed next, and stored in a 4-entry refill buffer if it
-matches. Any other beat is dropped. The port keeps one bit a bin, set on the
-first edge that finds the bin's request offered and cleared when the next gather
-starts, and a bin is owed only with its bit set. The check runs in the cycle
-after the transfer, so a beat taken on the edge that raises ``refill_req_valid``
-meets a clear bit and is dropped. ``refill_ready`` is high whenever a beat
+matches. Any other beat is dropped. The port keeps one bit a bin, set in the
+first cycle of an offer for that bin (``refill_req_valid`` high after a cycle
+with it low) and cleared when the next gather starts, and a bin is owed only
+with its bit set. A request of the previous pass that the router has not yet
+accepted at gather start is still offered, but sets nothing, so the bin is
+owed again only once the new pass's request for it is offered. The check runs
+in the cycle after the transfer, so a beat taken on the edge that raises
+``refill_req_valid`` meets a clear bit and is dropped. ``refill_ready`` is high whenever a beat
 accepted now will find room two edges later.
 
 For bin b the bin manager sends the refilled words and then the resident words,
