@@ -5,5 +5,5 @@ set start_build $build_dir
 set start_dir $build_dir/flow
 set build_dir build/pinto_gas_16bin_eco
 
-# The start tile's final DEF of release 1.5, which the ECO must start from
-set start_def_sha256 d35bc22c0fa867bc4061edf45b3b179b050f51c8bee3f9628a7d8ae5c915bd1e
+# The start tile's final DEF of release 1.6, which the ECO must start from
+set start_def_sha256 6985a9744d52f084d452a66bfdf355e5973954fcfe95cb89d89b1373022fcc46

@@ -5,5 +5,5 @@ set start_build $build_dir
 set start_dir $build_dir/flow
 set build_dir build/pinto_gas_eco
 
-# The start tile's final DEF of release 1.5, which the ECO must start from
-set start_def_sha256 39922d4d4f7609682ffddb0c43adf5823e6b4b0922980fd914732fa24ff3f233
+# The start tile's final DEF of release 1.6, which the ECO must start from
+set start_def_sha256 c75f2ea4761608a8278028204e0d02404bc8e8a8c851f7828ab3e28cb033f40d
