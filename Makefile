@@ -24,6 +24,8 @@ export TILE
 
 # Folders and outline from the tile's own settings
 TILE_SETTINGS = flow/$(TILE).tcl
+# The tile's settings with every settings file that they source, for the stamps
+TILE_SETTINGS_FILES := $(shell echo 'rename source source_file; proc source {name} {lappend ::names $$name; uplevel 1 [list source_file $$name]}; source $(TILE_SETTINGS); puts [lsort -unique $$::names]' | tclsh)
 TILE_QUERY = $(shell echo 'source $(TILE_SETTINGS); puts [$(1)]' | tclsh)
 BUILD = $(call TILE_QUERY,set build_dir)
 SYNTH_DIR = $(BUILD)/synth
@@ -60,7 +62,7 @@ include grade/grade.mk
 endif
 
 # Synthesis
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl flow/settings.tcl $(TILE_SETTINGS) constraints/flow.sdc constraints/ports.sdc $(SYNTH_INPUTS)))
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl flow/settings.tcl $(TILE_SETTINGS_FILES) constraints/flow.sdc constraints/ports.sdc $(SYNTH_INPUTS)))
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(call run_synth,$(SYNTH_DIR)/synth.log)
@@ -78,7 +80,7 @@ STAGE_INPUT_06_place_repair = $(FLOW)/05_scan_stitch.odb
 STAGE_SCRIPTS_04_global_place = flow/place_guides.tcl
 
 define layout_stage
-$(eval $(call stamp,$(1),$(STAGE_INPUT_$(1)) flow/$(1).tcl $(STAGE_SCRIPTS_$(1)) flow/settings.tcl $(TILE_SETTINGS) constraints/flow.sdc constraints/ports.sdc))
+$(eval $(call stamp,$(1),$(STAGE_INPUT_$(1)) flow/$(1).tcl $(STAGE_SCRIPTS_$(1)) flow/settings.tcl $(TILE_SETTINGS_FILES) constraints/flow.sdc constraints/ports.sdc))
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(FLOW)/logs
 	$$(call run_pnr,flow/$(1).tcl,$(FLOW)/logs/$(1).log)

@@ -43,7 +43,7 @@ $(DELTA): $(STAMPS)/delta.sha
 # The ECO stage, from the start tile's final database to this tile's filled one; the final stage,
 # GDS, views and checks of the back end then run as for a full layout
 $(eval $(call stamp,15_eco,$(START_DIR)/final.def $(DELTA) $(SYNTH_DIR)/$(DESIGN).v eco/vertex_count.tcl tools/layout_hooks.tcl \
-	scripts/clock_network.tcl scripts/clock_skew.tcl flow/settings.tcl $(TILE_SETTINGS) constraints/flow.sdc \
+	scripts/clock_network.tcl scripts/clock_skew.tcl flow/settings.tcl $(TILE_SETTINGS_FILES) constraints/flow.sdc \
 	constraints/ports.sdc))
 $(FLOW)/11_fill.odb: $(STAMPS)/15_eco.sha
 	@mkdir -p $(FLOW)/logs

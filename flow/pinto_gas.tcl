@@ -10,8 +10,10 @@ set clock_period 1250
 set core_width 522.558
 set core_rows 388
 
-# Clock tree cells: LVT
-set clock_flavour L
+# Clock tree cells: SLVT. With LVT cells the routed tree reached 338 ps of insertion, and the SRAM
+# pins' lead over the latest register took skew to 81.6 ps against the 80 ps limit once the refill
+# port had changed (run record release-1.6). SLVT cells took insertion to 299 ps and skew to 71.3 ps.
+set clock_flavour SL
 
 # Every signal pin where release 1.1's layout put it, so that each later layout of the tile and of
 # the tiles that stand in for it keeps the abstract

@@ -2,6 +2,10 @@
 # 12-bin tile's outline and pins
 source [file join [file dirname [info script]] pinto_gas.tcl]
 set build_dir build/pinto_gas_900
+
+# Clock tree cells: LVT, as in the layout that closed this tile
+set clock_flavour L
+
 set clock_period 1111
 
 # LVT by default and SLVT where repair needs it, so no RVT cell slows a path near the worst. RVT stays

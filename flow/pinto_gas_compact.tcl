@@ -2,6 +2,10 @@
 # 800 MHz, laid out afresh in the 12-bin tile's height and a shorter strip
 source [file join [file dirname [info script]] pinto_gas.tcl]
 set build_dir build/pinto_gas_compact
+
+# Clock tree cells: LVT, as in the layout that closed this tile
+set clock_flavour L
+
 set clock_period 1250
 
 # Outline, from the plan's section on the compact derivative: two outer columns of face-to-face
