@@ -19,18 +19,18 @@ pinto_gas_16bin,bench_cycles,20889
 pinto_gas_16bin,bench_gather_pairs_per_cycle,4
 pinto_gas_16bin,bench_rank_vertices_per_cycle,1
 pinto_gas_16bin,bench_scatter_pairs_per_cycle,4
-pinto_gas_16bin,cell_area_um2,12594.6
+pinto_gas_16bin,cell_area_um2,12469.3
 pinto_gas_16bin,core_area_um2,69054.8
 pinto_gas_16bin,die_area_um2,70580.8
 pinto_gas_16bin,excepted_endpoints,0
 pinto_gas_16bin,exceptions,1
-pinto_gas_16bin,hold_slack_ns,0.002047
+pinto_gas_16bin,hold_slack_ns,0.009322
 pinto_gas_16bin,period_ns,1.25
-pinto_gas_16bin,power_mw,125.715
-pinto_gas_16bin,setup_slack_ns,0.074781
-pinto_gas_16bin,synth_cells,66963
-pinto_gas_16bin,timed_endpoints,81424
-pinto_gas_16bin,wire_length_um,1.22569e+06
+pinto_gas_16bin,power_mw,125.792
+pinto_gas_16bin,setup_slack_ns,0.036362
+pinto_gas_16bin,synth_cells,67138
+pinto_gas_16bin,timed_endpoints,81429
+pinto_gas_16bin,wire_length_um,1.30637e+06
 pinto_gas_16bin_eco,bench_cycles,20889
 pinto_gas_16bin_eco,bench_gather_pairs_per_cycle,4
 pinto_gas_16bin_eco,bench_rank_vertices_per_cycle,1
@@ -67,18 +67,18 @@ pinto_gas_compact,bench_cycles,16730
 pinto_gas_compact,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_compact,bench_rank_vertices_per_cycle,1
 pinto_gas_compact,bench_scatter_pairs_per_cycle,4
-pinto_gas_compact,cell_area_um2,10932
+pinto_gas_compact,cell_area_um2,10870.1
 pinto_gas_compact,core_area_um2,45935.2
 pinto_gas_compact,die_area_um2,47113.2
 pinto_gas_compact,excepted_endpoints,0
 pinto_gas_compact,exceptions,1
-pinto_gas_compact,hold_slack_ns,0.009256
+pinto_gas_compact,hold_slack_ns,0.009304
 pinto_gas_compact,period_ns,1.25
-pinto_gas_compact,power_mw,104.055
-pinto_gas_compact,setup_slack_ns,0.076061
-pinto_gas_compact,synth_cells,58959
-pinto_gas_compact,timed_endpoints,70806
-pinto_gas_compact,wire_length_um,983225
+pinto_gas_compact,power_mw,104.056
+pinto_gas_compact,setup_slack_ns,0.045581
+pinto_gas_compact,synth_cells,59223
+pinto_gas_compact,timed_endpoints,70811
+pinto_gas_compact,wire_length_um,944790
 pinto_gas_eco,bench_cycles,16730
 pinto_gas_eco,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_eco,bench_rank_vertices_per_cycle,1
