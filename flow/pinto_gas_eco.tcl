@@ -6,4 +6,4 @@ set start_dir $build_dir/flow
 set build_dir build/pinto_gas_eco
 
 # The start tile's final DEF of release 1.6, which the ECO must start from
-set start_def_sha256 c75f2ea4761608a8278028204e0d02404bc8e8a8c851f7828ab3e28cb033f40d
+set start_def_sha256 4e0455031ad73717077341260eeab5f4194cef6a1ecaa3e4f15c74f11c3c1084
