@@ -529,3 +529,23 @@ run that decided something stands beside this table.
      - 0
      - 10,932, 11,177, 12,631 and 12,595
      - Release 1.5
+   * - layout-1.6 (release-1.6)
+     - e1eebdf and 3a6bb91
+     - final databases of the 16-bin tile, its ECO (283 cells added, none moved), the grade and the compact tile; the 12-bin tile's LVT tree failed the own skew check (81.6 ps), two trials chose an SLVT tree (71.3 ps)
+     - +25.1, +23.4, +54.4, +29.5, flow's extraction
+     - 0
+     - +9.6, +2.4, +7.2, +9.8
+     -
+     - 0
+     -
+     - Release 1.6
+   * - fig-1.6 (release-1.6)
+     - fbebf98, working build
+     - figure checks of the sign-off command with ``--record`` for the 16-bin and the compact tile; no ``--release`` run
+     - +36.4, +45.6, sign-off, extracted
+     - 0
+     - +9.3, +9.3, sign-off, FF
+     -
+     -
+     - 12,469 and 10,870
+     - Release 1.6
