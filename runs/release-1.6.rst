@@ -89,6 +89,11 @@ own clock check's, on the routed netlist with its SPEF.
      - +54.4
      - +7.2
      - 53.3 / 300.9
+   * - 12-bin ECO on the SLVT tree (254 cells added, none moved)
+     - 50c7165f
+     - +32.5
+     - +8.5
+     - see the own checks below
    * - compact
      - 8bc15969
      - +29.5
@@ -113,6 +118,11 @@ Two ECO layouts were first started side by side. Both rebuilt the shared
 patched source folder of the ECOs at once, so both were stopped, the folder
 was compared with a fresh copy (equal), their synthesis stamps were removed,
 and they were run again.
+
+At 88994d9 the compact tile, whose settings hash had changed with 3a6bb91, was
+laid out again and gave 8bc15969 byte for byte, and the 12-bin ECO's final
+DEF from the SLVT 12-bin layout (50c7165f, 254 cells added, none moved) was
+found up to date by its stamps.
 
 Sign-off
 --------
