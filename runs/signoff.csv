@@ -3,18 +3,18 @@ pinto_gas,bench_cycles,16730
 pinto_gas,bench_gather_pairs_per_cycle,3.9922
 pinto_gas,bench_rank_vertices_per_cycle,1
 pinto_gas,bench_scatter_pairs_per_cycle,4
-pinto_gas,cell_area_um2,10847.7
+pinto_gas,cell_area_um2,10847.4
 pinto_gas,core_area_um2,54743.2
 pinto_gas,die_area_um2,56102.8
 pinto_gas,excepted_endpoints,0
 pinto_gas,exceptions,1
-pinto_gas,hold_slack_ns,0.009246
+pinto_gas,hold_slack_ns,0.008446
 pinto_gas,period_ns,1.25
-pinto_gas,power_mw,104.373
-pinto_gas,setup_slack_ns,0.038857
-pinto_gas,synth_cells,58859
-pinto_gas,timed_endpoints,70591
-pinto_gas,wire_length_um,1.00843e+06
+pinto_gas,power_mw,104.214
+pinto_gas,setup_slack_ns,0.050863
+pinto_gas,synth_cells,58805
+pinto_gas,timed_endpoints,70596
+pinto_gas,wire_length_um,1.03341e+06
 pinto_gas_16bin,bench_cycles,20889
 pinto_gas_16bin,bench_gather_pairs_per_cycle,4
 pinto_gas_16bin,bench_rank_vertices_per_cycle,1
