@@ -35,18 +35,18 @@ pinto_gas_16bin_eco,bench_cycles,20889
 pinto_gas_16bin_eco,bench_gather_pairs_per_cycle,4
 pinto_gas_16bin_eco,bench_rank_vertices_per_cycle,1
 pinto_gas_16bin_eco,bench_scatter_pairs_per_cycle,4
-pinto_gas_16bin_eco,cell_area_um2,12631.4
+pinto_gas_16bin_eco,cell_area_um2,12506.5
 pinto_gas_16bin_eco,core_area_um2,69054.8
 pinto_gas_16bin_eco,die_area_um2,70580.8
 pinto_gas_16bin_eco,excepted_endpoints,0
 pinto_gas_16bin_eco,exceptions,1
-pinto_gas_16bin_eco,hold_slack_ns,0.002191
+pinto_gas_16bin_eco,hold_slack_ns,0.003481
 pinto_gas_16bin_eco,period_ns,1.25
-pinto_gas_16bin_eco,power_mw,125.791
-pinto_gas_16bin_eco,setup_slack_ns,0.074781
-pinto_gas_16bin_eco,synth_cells,67171
-pinto_gas_16bin_eco,timed_endpoints,81639
-pinto_gas_16bin_eco,wire_length_um,1.2363e+06
+pinto_gas_16bin_eco,power_mw,125.878
+pinto_gas_16bin_eco,setup_slack_ns,0.034972
+pinto_gas_16bin_eco,synth_cells,67244
+pinto_gas_16bin_eco,timed_endpoints,81644
+pinto_gas_16bin_eco,wire_length_um,1.31511e+06
 pinto_gas_900,bench_cycles,16730
 pinto_gas_900,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_900,bench_rank_vertices_per_cycle,1
