@@ -3,12 +3,15 @@
 Reads each configuration's last whole sign-off report (build/signoff/TILE/report.json, the sign-off
 command's default folder), its own checks' logs (BUILD/be/signoff/*.log) and its hand-off read-back
 (BUILD/be/handoff_check), and prints the reStructuredText table that the README's section Targets
-and results holds. A configuration whose report is missing, is not a release run or did not pass
-gets "open" in the sign-off rows, and one whose own log is missing gets "open" in that row.
+and results holds. A configuration whose report is missing, is not a release run, did not pass or
+judged another final DEF than the one in the build (by the SHA-256 that the report lists) gets
+"open" in the sign-off rows, and one whose own log or read-back is missing or older than the final
+DEF gets "open" in that row.
 
     python3 scripts/results_table.py > table.rst      (make results-table)
 """
 
+import hashlib
 import json
 import re
 import subprocess
@@ -29,8 +32,8 @@ def build_dir(tile):
     return Path(subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout.strip())
 
 
-def read(path):
-    return path.read_text() if path.exists() else ""
+def final_def(tile):
+    return build_dir(tile) / "flow" / "final.def"
 
 
 def load(tile):
@@ -40,7 +43,19 @@ def load(tile):
     report = json.loads(path.read_text())
     if report.get("verdict") != "PASS" or not report.get("release"):
         return None
+    layout = final_def(tile)
+    judged = report.get("inputs", {}).get(str(layout))
+    if judged is None or not layout.exists() or judged != hashlib.sha256(layout.read_bytes()).hexdigest():
+        return None
     return report["figures"]
+
+
+def current(path, tile):
+    """The file's text, or "" when it is missing or older than the tile's final DEF."""
+    layout = final_def(tile)
+    if not path.exists() or not layout.exists() or path.stat().st_mtime < layout.stat().st_mtime:
+        return ""
+    return path.read_text()
 
 
 def last_line(text, prefix):
@@ -68,7 +83,7 @@ def release(fn):
 
 def own(prefix, fn):
     def cell(tile):
-        line = last_line(read(checks[tile] / own_logs[prefix]), prefix)
+        line = last_line(current(checks[tile] / own_logs[prefix], tile), prefix)
         return "open" if line is None else fn(line)
     return cell
 
@@ -94,8 +109,8 @@ def eco_row(f, tile):
 
 
 def readback(tile):
-    timing = read(handoff[tile] / "timing.txt")
-    abstract = read(handoff[tile] / "abstract.txt")
+    timing = current(handoff[tile] / "timing.txt", tile)
+    abstract = current(handoff[tile] / "abstract.txt", tile)
     match = re.search(r"Hand-off read-back: (PASS|FAIL), (\d+)", timing)
     if not match:
         return "open"
