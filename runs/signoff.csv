@@ -51,18 +51,18 @@ pinto_gas_900,bench_cycles,16730
 pinto_gas_900,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_900,bench_rank_vertices_per_cycle,1
 pinto_gas_900,bench_scatter_pairs_per_cycle,4
-pinto_gas_900,cell_area_um2,11177
+pinto_gas_900,cell_area_um2,11103.5
 pinto_gas_900,core_area_um2,54743.2
 pinto_gas_900,die_area_um2,56102.8
 pinto_gas_900,excepted_endpoints,0
 pinto_gas_900,exceptions,1
-pinto_gas_900,hold_slack_ns,0.007435
+pinto_gas_900,hold_slack_ns,0.007029
 pinto_gas_900,period_ns,1.111
-pinto_gas_900,power_mw,117.989
-pinto_gas_900,setup_slack_ns,0.097561
-pinto_gas_900,synth_cells,59939
-pinto_gas_900,timed_endpoints,70806
-pinto_gas_900,wire_length_um,1.03827e+06
+pinto_gas_900,power_mw,117.52
+pinto_gas_900,setup_slack_ns,0.065819
+pinto_gas_900,synth_cells,59998
+pinto_gas_900,timed_endpoints,70811
+pinto_gas_900,wire_length_um,1.0439e+06
 pinto_gas_compact,bench_cycles,16730
 pinto_gas_compact,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_compact,bench_rank_vertices_per_cycle,1
@@ -83,15 +83,15 @@ pinto_gas_eco,bench_cycles,16730
 pinto_gas_eco,bench_gather_pairs_per_cycle,3.9922
 pinto_gas_eco,bench_rank_vertices_per_cycle,1
 pinto_gas_eco,bench_scatter_pairs_per_cycle,4
-pinto_gas_eco,cell_area_um2,10883.6
+pinto_gas_eco,cell_area_um2,10883
 pinto_gas_eco,core_area_um2,54743.2
 pinto_gas_eco,die_area_um2,56102.8
 pinto_gas_eco,excepted_endpoints,0
 pinto_gas_eco,exceptions,1
-pinto_gas_eco,hold_slack_ns,0.004344
+pinto_gas_eco,hold_slack_ns,0.008445
 pinto_gas_eco,period_ns,1.25
-pinto_gas_eco,power_mw,104.461
-pinto_gas_eco,setup_slack_ns,0.038857
-pinto_gas_eco,synth_cells,59081
-pinto_gas_eco,timed_endpoints,70806
-pinto_gas_eco,wire_length_um,1.01485e+06
+pinto_gas_eco,power_mw,104.304
+pinto_gas_eco,setup_slack_ns,0.046588
+pinto_gas_eco,synth_cells,59091
+pinto_gas_eco,timed_endpoints,70811
+pinto_gas_eco,wire_length_um,1.04055e+06
