@@ -738,3 +738,41 @@ Release 1.5 changes the refill port and lays every configuration out again
   than that budget allows.
 * Power on the workload at TT is 104.4 mW for the 12-bin tile and 125.7 mW for
   the 16-bin tile, as sign-off measures them.
+
+Release 1.6: held refill request
+--------------------------------
+
+Release 1.6 changes the refill port again and lays every configuration out
+again (run release-1.6). What the chip sees:
+
+* The router contract is unchanged, and a router that keeps it sees no
+  change. A refill beat for a bin whose only offered request is one held over
+  from the previous pass is now dropped, as the interface requires: a bin is
+  owed only once the current pass's request for it has risen.
+* Every floorplan takes its pins from the same tables as in release 1.5. The
+  12-bin tile's abstract equals release 1.5's byte for byte, and so does the
+  16-bin tile's; the views stage finds the ECO tiles' equal to their start
+  tiles' and the compact tile's pins moved by one offset on each edge
+  against the 12-bin ECO's, as before.
+* The 12-bin tile, its ECO and the 16-bin tiles have an SLVT clock tree; the
+  grade and the compact tile keep their LVT trees. The 12-bin tile's clock
+  arrives about 42 ps earlier than in release 1.5: its mean register arrival
+  is 279.8 ps at SS and 180.3 ps at FF in the own clock tables (release 1.5:
+  321.9 and 194.5), and the skew over registers and SRAM clock pins 71.3 ps.
+  The 16-bin tile's mean is 276.2 ps at SS and 173.2 ps at FF, skew 59.6 ps,
+  and the compact tile's 286.3 and 167.7 ps, skew 73.8 ps.
+* The cells and routing are new, so every port arc of the models and the
+  hand-off constraints' sums move, and the chip must time against release
+  1.6's views. On the 12-bin tile the read-back finds ``scan_en`` with
+  7,388.5 ps of setup slack and 75.7 ps of hold slack at SS in the shift mode
+  (40.2 ps of hold at FF), the model within 1.7 ps of flat timing, and the
+  least port hold slack 12.1 ps at FF on the west edge.
+* The 16-bin ECO's model is 2.32 ps optimistic on the south edge's least
+  input hold at FF (model 9.35 ps, flat timing 7.03 ps at ``refill_data[203]``),
+  so its hand-off read-back fails (run record release-1.6). Until that is
+  mended, a chip that times the 16-bin ECO by its model should hold the south
+  inputs' hold budget 2.4 ps tighter, or time the tile by its netlist and
+  SPEF, which agree with flat timing within 0.01 ps there.
+* Power on the workload at TT is 104.2 mW for the 12-bin tile, 125.8 mW for
+  the 16-bin tile and 104.1 mW for the compact tile, as their sign-off runs
+  measure them.

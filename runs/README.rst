@@ -549,3 +549,43 @@ run that decided something stands beside this table.
      -
      - 12,469 and 10,870
      - Release 1.6
+   * - fig-1.6b (release-1.6)
+     - 88994d9, working build
+     - figure checks with ``--record`` for the 12-bin tile and the 16-bin ECO; those of the grade and the 12-bin ECO were ended by the kernel for memory as a third run
+     - +50.9, +35.0, sign-off, extracted
+     - 0
+     - +8.4, +3.5, sign-off, FF
+     -
+     -
+     - 10,847 and 12,506
+     - Release 1.6
+   * - release-1.6-gds (release-1.6)
+     - a70eb76 and 0309557, working build
+     - ``--release`` runs of the 12-bin tile and the 16-bin ECO on GDS files merged from earlier layouts: SIGNOFF FAIL (drc, lvs: the GDS and the DEF differ), the second stopped; the 16-bin tile's first run ended by the kernel for memory
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.6
+   * - fig-1.6c (release-1.6)
+     - 5223f2c, working build
+     - figure checks with ``--record`` for the grade and the 12-bin ECO, run again beside one release run
+     - +65.8, +46.6, sign-off, extracted
+     - 0
+     - +7.0, +8.4, sign-off, FF
+     -
+     -
+     - 11,104 and 10,883
+     - Release 1.6
+   * - release-1.6 (release-1.6)
+     - 5223f2c, working build
+     - ``--release`` runs of the 12-bin tile, the 16-bin tile and the compact tile on GDS files merged from their present DEFs: SIGNOFF PASS (29, 29 and 30 checks); own checks and read-back of five tiles, the 16-bin ECO's read-back fails on one hold figure
+     - +50.9, +36.4, +45.6, sign-off, extracted
+     - 0
+     - +8.4, +9.3, +9.3, sign-off, FF
+     -
+     - 0
+     - 10,847, 12,469 and 10,870
+     - Release 1.6

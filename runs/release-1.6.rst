@@ -151,18 +151,155 @@ constrained --record``) at fbebf98, recorded at eaf9f05:
 
 A whole run with both ``--release`` and ``--record`` stops at once ("CI and
 releases compare figures with the record; write it in a run of your own").
-No ``--release`` run of release 1.6 was made in this session, and no
-configuration of it is signed off. The own checks, the views and the hand-off
-read-back were not run on these layouts.
+Each tile therefore takes a figure run, a commit of its rows, and then a
+release run.
+
+Second session (working build, 8 threads of layout pinned, sign-off at ``-j 3``
+for figure runs and ``-j 4`` for release runs). Figure runs at 88994d9,
+recorded at a70eb76 (12-bin) and 0309557 (16-bin ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+     - Wire (um)
+   * - 12-bin
+     - +50.9
+     - +8.4
+     - 104.2
+     - 1,033,410
+   * - 16-bin ECO
+     - +35.0
+     - +3.5
+     - 125.9
+     - 1,315,110
+   * - grade (at 5223f2c, recorded at d91b513)
+     - +65.8
+     - +7.0
+     - 117.5
+     - 1,043,900
+   * - 12-bin ECO (at 5223f2c, recorded at d91b513)
+     - +46.6
+     - +8.4
+     - 104.3
+     - 1,040,550
+
+Failed and stopped runs, all kept in this record:
+
+* The first release run of the 16-bin tile (started beside two figure runs
+  and the 16-bin tile's own checks) was ended by the kernel for memory after
+  20 minutes: its sign-off process held 11.5 GB. The own checks' read-back,
+  at a higher OOM score, was ended first.
+* Figure runs of the grade and the 12-bin ECO, started as a third run at the
+  highest OOM score beside two release runs, were ended by the kernel after
+  42 and 4 minutes. Only two sign-off runs fit the machine's 47 GB at once.
+  Both were run again later at 5223f2c, beside one release run, and
+  finished.
+* The first release run of the 12-bin tile (a70eb76) ended ``SIGNOFF FAIL``
+  with 27 passed and drc and lvs failed: "1848688 wires, vias or pins of the
+  database are missing from the GDS" and "1029736 cells differ between the
+  GDS and the database". The run script called the sign-off command after
+  ``make final`` only, which does not merge the GDS, so the GDS was the one
+  merged from an earlier 12-bin layout; ``make views`` merged the new one
+  during the run. The release run of the 16-bin ECO, started the same way,
+  had failed lvs the same way ("2257647 wires ... missing"), and was stopped
+  at 84 minutes in its drc. ``make signoff`` builds the views and the GDS
+  before the command; later release runs were started only on a GDS merged
+  from the present DEF (16-bin 16:05, compact 17:15, 12-bin 17:20).
+
+Release runs (``signoff run --release -j 4``) on the present final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Commit
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 16-bin
+     - 5223f2c
+     - SIGNOFF PASS, 29 passed
+     - +36.4
+     - +9.3
+   * - compact
+     - 5223f2c
+     - SIGNOFF PASS, 30 passed (frozen and goals included)
+     - +45.6
+     - +9.3
+   * - 12-bin
+     - 5223f2c
+     - SIGNOFF PASS, 29 passed
+     - +50.9
+     - +8.4
+
+Own checks, views and hand-off read-back (``make views``, ``make
+signoff-scripts``, ``make handoff-check``) on the present layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Skew / insertion (ps)
+     - SRAM lead at FF (ps)
+     - Hold buffers
+     - SLVT
+     - Read-back
+   * - 12-bin
+     - 71.3 / 299.0
+     - 19.8
+     - 4.03%
+     - 3.8%
+     - PASS, 112 figures
+   * - 16-bin
+     - 59.6 / 298.5
+     - 8.2
+     - 3.89%
+     - 2.9%
+     - PASS, 112 figures
+   * - 16-bin ECO
+     - 63.1 / 302.6
+     - 9.2
+     - 3.90%
+     - 2.9%
+     - FAIL, 2 of 112
+   * - compact
+     - 73.8 / 312.8
+     - 14.3
+     - 4.16%
+     - 1.7%
+     - PASS, 112 figures
+   * - grade
+     - 53.3 / 300.9
+     - 9.0
+     - 4.89%
+     - 3.8%
+     - PASS, 112 figures
+   * - 12-bin ECO
+     - 71.5 / 299.1
+     - 20.0
+     - 4.03%
+     - 3.8%
+     - PASS, 112 figures
+
+The 16-bin ECO's read-back fails on one figure in both modes: the south
+edge's least input hold slack at FF is 7.03 ps in flat timing (``refill_data
+[203]`` to ``u_refill.arrived_data[140]``), and the Liberty model gives 9.35 ps
+(``refill_data[143]``), 2.32 ps optimistic against the 2.0 ps tolerance. The
+views stage computes again only the setup tables that the model writer gets
+optimistic; the hold tables are taken as written. The cause was not traced in
+this session.
 
 Open
 ----
 
-* At 3a6bb91 the grade and the 16-bin ECO were laid out again with their new
-  settings hashes and came out byte for byte equal (49a1c3ac, af785c67). The
-  compact tile was not laid out again at that commit (expected equal, not
-  seen). The 12-bin ECO on the SLVT 12-bin layout was running when the
-  session landed, so it has no final DEF of release 1.6.
-* Sign-off with ``--release``, own checks, views and read-back of all six.
-* Figure runs of the 12-bin tile, the two ECO tiles and the grade.
-* README, integration notes and results table for release 1.6.
+* Release runs of the 12-bin ECO, the 16-bin ECO and the grade. Each needs
+  its GDS merged from its present DEF (``make views`` has now done that for
+  all three); the figure runs of all three are recorded.
+* The 16-bin ECO's hand-off read-back fails on the south edge's input hold at
+  FF (model 2.32 ps optimistic, above).
+* No clean-clone release run and no CI run of the present commit beyond the
+  landing's.
