@@ -7,7 +7,7 @@
 TILES = pinto_gas pinto_gas_16bin pinto_gas_eco pinto_gas_16bin_eco pinto_gas_900 pinto_gas_compact
 TILE_TARGETS = all synth floorplan scan-swap power-grid global-place scan-stitch place picture congestion-picture early \
 	equivalence check-floorplan check-floorplan-test check-rtl cts route eco fill final gds views signoff-scripts handoff-sdc \
-	handoff-check model-tables-test signoff clean
+	handoff-check model-tables-test model-port-wire-test signoff clean
 
 DESIGN = pinto_gas
 RTL = $(sort $(wildcard rtl/*.v))

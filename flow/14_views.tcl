@@ -1,4 +1,5 @@
-# Hand-off views of one corner: a Liberty timing model, and at the first corner the abstract LEF
+# Hand-off views of one corner: a Liberty timing model, and at the first corner the abstract LEF.
+# The model goes to the model folder beside the hand-off folder, for the port correction.
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -35,7 +36,9 @@ set ::clock_tree_built 1
 read_sdc $constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-set model $views/${design}_$corner.lib
+# The writer's model, checked below; the hand-off model is made from it by scripts/model_port_wire.tcl
+set model [file dirname $views]/model/${design}_$corner.lib
+file mkdir [file dirname $model]
 write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
 # Abstract. Every layer in use is blocked over the whole die, which for M9 would also cover the

@@ -52,9 +52,14 @@ $(eval $(call stamp,14_views,$(FLOW)/12_final.odb $(FINAL_FILES) flow/14_views.t
 $(HANDOFF)/$(DESIGN).lef: $(STAMPS)/14_views.sha
 	@mkdir -p $(HANDOFF)
 	$(foreach corner,$(CORNERS),VIEW_CORNER=$(corner) $(call run_pnr,flow/14_views.tcl,$(FLOW)/logs/14_views_$(corner).log);)
-views: $(HANDOFF)/$(DESIGN).lef $(FLOW)/$(DESIGN).gds
-	cp $(FLOW)/$(DESIGN).final.v $(HANDOFF)/$(DESIGN).v
-	cp $(foreach corner,$(CORNERS),$(FLOW)/$(DESIGN).$(corner).spef) $(HANDOFF)/
+$(HANDOFF)/$(DESIGN).v: $(FLOW)/$(DESIGN).final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/$(DESIGN).%.spef: $(FLOW)/$(DESIGN).%.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+views: $(HANDOFF)/$(DESIGN).lef $(FLOW)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
+		$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN).$(corner).spef)
 	rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/ports.sdc
 	cp $(FLOW)/$(DESIGN).gds $(HANDOFF)/
 
@@ -63,8 +68,12 @@ views: $(HANDOFF)/$(DESIGN).lef $(FLOW)/$(DESIGN).gds
 ifneq ($(START_TILE),)
 START_HANDOFF = $(call TILE_QUERY,set start_build)/be/handoff
 views: $(BACKEND)/view_changes_slow.tsv $(BACKEND)/view_changes_fast.tsv
-$(BACKEND)/view_changes_%.tsv: $(HANDOFF)/$(DESIGN).lef scripts/view_changes.py
+# The start tile's views are made once, before either corner's table, so that parallel jobs do not
+# make them twice at once
+.PHONY: start-views
+start-views:
 	$(MAKE) --no-print-directory TILE=$(START_TILE) views
+$(BACKEND)/view_changes_%.tsv: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_%.lib scripts/view_changes.py | start-views
 	cmp $(START_HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
 	python3 scripts/view_changes.py $(START_HANDOFF)/$(DESIGN)_$*.lib $(HANDOFF)/$(DESIGN)_$*.lib --table $@
 endif
@@ -84,7 +93,7 @@ $(BACKEND)/lef_compare.txt: $(HANDOFF)/$(DESIGN).lef scripts/lef_compare.py
 		|| { cat $@.new; exit 1; }
 	mv $@.new $@
 	tail -1 $@
-$(BACKEND)/view_changes_%.tsv: $(HANDOFF)/$(DESIGN).lef scripts/view_changes.py $(BACKEND)/lef_compare.txt
+$(BACKEND)/view_changes_%.tsv: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_%.lib scripts/view_changes.py $(BACKEND)/lef_compare.txt
 	python3 scripts/view_changes.py $(REFERENCE_HANDOFF)/$(DESIGN)_$*.lib $(HANDOFF)/$(DESIGN)_$*.lib --table $@
 endif
 

@@ -141,6 +141,9 @@ switch $view {
   }
   model {
     set model $handoff/${design}_$corner.lib
+    if {[info exists ::env(MODEL)]} {
+      set model $::env(MODEL)
+    }
     read_liberty $model
     set cell [lindex [get_lib_cells */$design] 0]
     if {$cell eq ""} {
@@ -216,6 +219,34 @@ proc worst {side args} {
     return [list none -]
   }
   return [list [format %.2f [lindex $found 0]] [lindex $found 1]]
+}
+
+# With PORTS_OUT set, the worst slack of each input port's rising and falling data for setup and
+# hold, for the hand-off model's port correction (scripts/model_port_wire.tcl)
+if {[info exists ::env(PORTS_OUT)]} {
+  set stream [open $::env(PORTS_OUT) w]
+  puts $stream "# $view view, $mode mode, $corner corner: input port, data edge, check, worst slack (ps)"
+  set sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $sources} continue
+    set constant [expr {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}}]
+    foreach edge {rise fall} {
+      foreach {check side} {setup max hold min} {
+        # The port's slack is the worst of the paths that start at it
+        set slack [get_property $port slack_${side}_$edge]
+        if {$constant} {
+          set slack constant
+        } elseif {![string is double -strict $slack] || abs($slack) > 1e6} {
+          set slack none
+        } else {
+          set slack [format %.2f $slack]
+        }
+        puts $stream [join [list $name $edge $check $slack] \t]
+      }
+    }
+  }
+  close $stream
 }
 
 set stream [open $out w]

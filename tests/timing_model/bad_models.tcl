@@ -1,10 +1,10 @@
 # The views stage's model check on a bad model (a session of the layout tool, as the views stage):
-#   CASE=input   a setup table of the hand-off model lowered by 1 ps must be replaced by the
+#   CASE=input   a setup table of the views stage's model lowered by 1 ps must be replaced by the
 #                timer's figures, which equal the model's before the change within the check's
 #                tolerance (the writer's figures may sit that far below the timer's)
 #   CASE=output  an output arc's latest delays lowered by 1 ps must stop the check
 # TEST_DIR is the folder for the changed copy; MODEL, if set, names the model in place of the
-# hand-off folder's. Prints PASS or FAIL and exits 0 or 1.
+# views stage's. Prints PASS or FAIL and exits 0 or 1.
 
 source flow/settings.tcl
 set case $::env(CASE)
@@ -20,7 +20,7 @@ read_sdc $build_dir/be/views_sdc/func.sdc
 set_propagated_clock [all_clocks]
 source scripts/model_tables.tcl
 
-set model $build_dir/be/handoff/${design}_$corner.lib
+set model $build_dir/be/model/${design}_$corner.lib
 if {[info exists ::env(MODEL)]} {
   set model $::env(MODEL)
 }
