@@ -64,6 +64,23 @@ north outputs 153.58 ps. The derates of the
 constraints apply to the model as well, whose clock-to-output arcs are nominal
 while its setup and hold arcs already hold on-chip variation.
 
+The model stands for the wire behind each input pin by the pin's capacitance,
+and its writer times each input from an ideal ramp at the pin. A driver on the
+chip sees the wire's resistance as well, and where the wire from a pin to its
+first cell is long, the writer's setup and hold tables give that input more
+slack than the netlist with its SPEF does under the same driver. So the
+hand-off models are the written ones with each input's setup and hold tables
+raised, each as a whole, by the most slack that the table gives beyond the
+netlist in either mode under the hand-off constraints' driving cells
+(``BUFx2_ASAP7_75t_R`` on the inputs, ``BUFx4_ASAP7_75t_R`` on ``clk``); no
+table is lowered. The largest raises are on hold, at inputs of the south edge:
+up to 1.9 ps in the 12-bin tiles, 9.1 ps in the 16-bin tiles, 5.9 ps in the
+900 MHz grade and 1.3 ps in the compact tile; setup tables rise by 1.4 ps at
+most (run port-wire; each tile's build lists its raised tables in
+be/model_port_wire_slow.tsv and be/model_port_wire_fast.tsv). A chip whose drivers on these inputs differ much from the
+constraints' should time the inputs' hold on the netlist and SPEF, or compare
+the model with them under its own drivers.
+
 Outline and pins
 ----------------
 
@@ -767,12 +784,6 @@ again (run release-1.6). What the chip sees:
   7,388.5 ps of setup slack and 75.7 ps of hold slack at SS in the shift mode
   (40.2 ps of hold at FF), the model within 1.7 ps of flat timing, and the
   least port hold slack 12.1 ps at FF on the west edge.
-* The 16-bin ECO's model is 2.32 ps optimistic on the south edge's least
-  input hold at FF (model 9.35 ps, flat timing 7.03 ps at ``refill_data[203]``),
-  so its hand-off read-back fails (run record release-1.6). Until that is
-  mended, a chip that times the 16-bin ECO by its model should hold the south
-  inputs' hold budget 2.4 ps tighter, or time the tile by its netlist and
-  SPEF, which agree with flat timing within 0.01 ps there.
 * Power on the workload at TT is 104.2 mW for the 12-bin tile, 125.8 mW for
   the 16-bin tile and 104.1 mW for the compact tile, as their sign-off runs
   measure them.

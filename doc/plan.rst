@@ -1933,6 +1933,13 @@ Known gaps
   before that, the grade's model was 3.5 ps optimistic on ``spill_ready``'s
   setup at SS. The check compares the model with the same timer that wrote it;
   the hand-off read-back compares it with flat timing.
+* The Liberty models stand for the wire behind each input pin by a lumped
+  load, and their writer times inputs from ideal ramps at the pins, so under
+  a real driver a pin with a long wire gets more slack from the model than
+  from the netlist (up to 9.1 ps of hold at SS in the 16-bin tiles). The
+  hand-off models' input tables are raised by that excess, port by port, under
+  the hand-off constraints' driving cells (run port-wire); for another driver
+  the excess differs.
 * In release 1.4's layouts the grade's SRAM clock pins led the register mean at
   FF by 9.8 ps or more, further short of the planned 27 ps than the 12-bin
   tile's 16.9 ps, because their branches were padded to hold skew under 80 ps

@@ -589,3 +589,13 @@ run that decided something stands beside this table.
      - 0
      - 10,847, 12,469 and 10,870
      - Release 1.6
+   * - port-wire (port-wire)
+     - 8e90245, build started empty
+     - every configuration laid out again from committed files (final DEFs as in release-1.6); hand-off models' input tables raised for the pins' wires; read-back passes on all six; ``--release`` runs of all six: SIGNOFF PASS
+     - +50.9, +36.4, +46.6, +35.0, +65.8, +45.6, sign-off, extracted
+     - 0
+     - +8.4, +9.3, +8.4, +3.5, +7.0, +9.3, sign-off, FF
+     -
+     - 0
+     - 10,847, 12,469, 10,883, 12,506, 11,104 and 10,870
+     - Release 1.6

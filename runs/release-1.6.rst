@@ -289,12 +289,15 @@ The 16-bin ECO's read-back fails on one figure in both modes: the south
 edge's least input hold slack at FF is 7.03 ps in flat timing (``refill_data
 [203]`` to ``u_refill.arrived_data[140]``), and the Liberty model gives 9.35 ps
 (``refill_data[143]``), 2.32 ps optimistic against the 2.0 ps tolerance. The
-views stage computes again only the setup tables that the model writer gets
-optimistic; the hold tables are taken as written. The cause was not traced in
-this session.
+views stage's table check compares setup and hold tables with the timer from
+ideal ramps at the pins, and in this tile replaced setup tables only. The
+cause was not traced in this run; run port-wire traces it to the pins' wires
+and raises the models' input tables.
 
 Open
 ----
+
+Items open at the end of this run; run port-wire closes the first two.
 
 * Release runs of the 12-bin ECO, the 16-bin ECO and the grade. Each needs
   its GDS merged from its present DEF (``make views`` has now done that for
