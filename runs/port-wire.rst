@@ -179,10 +179,15 @@ with ``SIGNOFF_FLAGS="--release -j 4"``, two sign-off runs at a time:
 
 The 12-bin and 16-bin tiles ran ``make signoff`` whole; their read-back ran
 after the change, in the same make. For the other four the sign-off command,
-``make signoff-scripts`` and ``make handoff-check`` ran as separate commands
-on the same build, since running their views by make beside another tile's
-make of the same start tile would have made that tile's views twice at once.
-``make signoff`` over all six as one command was not run again. After the
+``make signoff-scripts`` and ``make handoff-check`` ran first as separate
+commands on the same build, since running their views by make beside another
+tile's make of the same start tile would have made that tile's views twice at
+once. At commit daec4f1, ``make TILE=pinto_gas_16bin_eco signoff`` and ``make
+TILE=pinto_gas_eco signoff`` (``--release -j 4``, side by side) then ran whole
+and exited 0: SIGNOFF PASS with 30 checks each, own checks, read-back and
+abstract check passing. The grade and the compact tile were not run through
+``make signoff`` whole, and ``make signoff`` over all six as one command was
+not run. After the
 last sign-off run, ``make TILE=... views handoff-check`` for each of the six
 at commit 8e90245 ran no layout, timing or model step (every stage's inputs
 unchanged) and printed the read-back's and the abstract check's PASS lines.
@@ -190,6 +195,8 @@ unchanged) and printed the read-back's and the abstract check's PASS lines.
 Seen on the way
 ---------------
 
+* ``make check`` in the working build at daec4f1 (not a clean clone): 31
+  passed, 0 failed.
 * ``make -j4 views`` on an ECO tile fails at times: its sub-makes of the
   start tile (``final``, ``synth`` and the views) run side by side and write
   the same stamp's temporary file ("mv: cannot stat
