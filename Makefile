@@ -3,22 +3,62 @@
 # Tiles: pinto_gas (12 bins, release 1.0), pinto_gas_16bin (the 16-bin derivative), the two with
 # the vertex count of release 1.2, pinto_gas_eco and pinto_gas_16bin_eco, which are ECOs on the first
 # two's routed layouts, and pinto_gas_900, the 12-bin tile with the vertex count at 900 MHz, laid
-# out afresh (release 1.3). TILE selects one; without it, each tile target runs for all five in turn.
+# out afresh (release 1.3), and pinto_gas_compact, the compact derivative (release 1.4). TILE selects
+# one; without it, each tile target runs for all six.
 TILES = pinto_gas pinto_gas_16bin pinto_gas_eco pinto_gas_16bin_eco pinto_gas_900 pinto_gas_compact
 TILE_TARGETS = all synth floorplan scan-swap power-grid global-place scan-stitch place picture congestion-picture early \
 	equivalence check-floorplan check-floorplan-test check-rtl cts route eco fill final gds views signoff-scripts handoff-sdc \
 	handoff-check model-tables-test model-port-wire-test signoff clean
+
+# A tile's makes run one at a time. A make of a tile takes the tile's lock, build/locks/TILE.lock, and
+# runs its goals in a make that holds it; TILE_LOCKS names the tiles whose locks a make and its
+# recipes hold, so that a make started by a recipe of a make that holds the lock, such as the steps
+# of the sign-off target, runs at once. Locks are taken from a derived tile towards the tile that it
+# starts from or is compared with, never back.
+ifneq ($(TILE),)
+ifeq ($(filter $(TILE),$(TILE_LOCKS)),)
+TILE_LOCK_WAIT = yes
+endif
+endif
+
+ifeq ($(TILE_LOCK_WAIT),yes)
+.PHONY: tile-lock $(MAKECMDGOALS)
+tile-lock:
+	+@mkdir -p build/locks && flock build/locks/$(TILE).lock \
+		$(MAKE) --no-print-directory TILE_LOCKS="$(strip $(TILE_LOCKS) $(TILE))" $(MAKECMDGOALS)
+ifneq ($(MAKECMDGOALS),)
+$(MAKECMDGOALS): tile-lock ;
+endif
+else
 
 DESIGN = pinto_gas
 RTL = $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
 
-.PHONY: $(TILE_TARGETS) unit check release-judge-test results-table FORCE
+.PHONY: $(TILE_TARGETS) unit check release-judge-test results-table tile-lock-test tile-lock-test-before FORCE
 
 ifeq ($(TILE),)
-$(TILE_TARGETS):
-	@status=0; for tile in $(TILES); do $(MAKE) --no-print-directory TILE=$$tile $@ || status=1; done; exit $$status
+# Without TILE, a tile target runs for every tile, each in a make of its own, side by side under
+# make -j. A tile runs after the tiles whose build it starts a make of (scripts/tile_needs.tcl), so
+# that it does not wait for their locks. A tile that fails does not stop the others; the target
+# fails at the end, naming each tile that failed.
+TILE_RUNS = build/tile_runs
+TILE_NEEDS := $(shell tclsh scripts/tile_needs.tcl $(TILES))
+define tile_run
+.PHONY: $(1)@$(2)
+$(1)@$(2):
+	+@mkdir -p $(TILE_RUNS); rm -f $(TILE_RUNS)/$(1)@$(2); \
+	$$(MAKE) --no-print-directory TILE=$(2) $(1); echo $$$$? > $(TILE_RUNS)/$(1)@$(2)
+endef
+$(foreach target,$(TILE_TARGETS),$(foreach tile,$(TILES),$(eval $(call tile_run,$(target),$(tile)))))
+$(foreach target,$(TILE_TARGETS),$(foreach need,$(TILE_NEEDS),\
+	$(eval $(target)@$(word 1,$(subst :, ,$(need))): | $(target)@$(word 2,$(subst :, ,$(need))))))
+$(TILE_TARGETS): %: $(addprefix %@,$(TILES))
+	@status=0; for tile in $(TILES); do \
+		code=$$(cat $(TILE_RUNS)/$@@$$tile 2>/dev/null || echo none); \
+		if [ "$$code" != 0 ]; then echo "$@: $$tile failed (exit $$code)"; status=1; fi; \
+	done; exit $$status
 else
 export TILE
 
@@ -27,7 +67,7 @@ TILE_SETTINGS = flow/$(TILE).tcl
 # The tile's settings with every settings file that they source, for the stamps
 TILE_SETTINGS_FILES := $(shell echo 'rename source source_file; proc source {name} {lappend ::names $$name; uplevel 1 [list source_file $$name]}; source $(TILE_SETTINGS); puts [lsort -unique $$::names]' | tclsh)
 TILE_QUERY = $(shell echo 'source $(TILE_SETTINGS); puts [$(1)]' | tclsh)
-BUILD = $(call TILE_QUERY,set build_dir)
+BUILD := $(call TILE_QUERY,set build_dir)
 SYNTH_DIR = $(BUILD)/synth
 FLOW = $(BUILD)/flow
 STAMPS = $(BUILD)/stamps
@@ -41,13 +81,13 @@ all: place
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo '$(TOOL_VERSIONS)'; cat $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { echo '$(TOOL_VERSIONS)'; cat $(2); } | sha256sum > $$$$new \
+		&& if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 FORCE:
 
 # An ECO tile names the tile whose routed layout it starts from
-START_TILE = $(call TILE_QUERY,expr {[info exists start_tile] ? $$start_tile : ""})
+START_TILE := $(call TILE_QUERY,expr {[info exists start_tile] ? $$start_tile : ""})
 ifneq ($(START_TILE),)
 include eco/eco.mk
 endif
@@ -179,6 +219,22 @@ release-judge-test:
 			echo "release judgement passed $$case"; exit 1; fi; \
 	done; echo "release judgement: PASS on the good table, FAIL on the three bad ones"
 
+# The tile lock on a build made current by touch: under make -j, no two makes of one tile compute its
+# stamps at once (tests/make/tile_lock_test.sh). The -before target runs the same test on the make
+# rules without the lock, from a patch, where it must find two makes of one tile at once.
+LOCK_TEST = build/tile_lock_test
+tile-lock-test:
+	tests/make/tile_lock_test.sh $(LOCK_TEST)/rules
+tile-lock-test-before:
+	@if tests/make/tile_lock_test.sh $(LOCK_TEST)/before tests/make/before_tile_lock.patch > $(LOCK_TEST)_before.log 2>&1; then \
+		cat $(LOCK_TEST)_before.log; echo "tile lock test before the lock: passed, so it cannot tell"; exit 1; \
+	elif grep -q '^FAIL tile lock test eco_16bin_views: makes .* computed stamps of build/pinto_gas_16bin at once' $(LOCK_TEST)_before.log \
+		&& grep -q '^FAIL tile lock test eco_views: makes .* computed stamps of build at once' $(LOCK_TEST)_before.log; then \
+		grep '^FAIL' $(LOCK_TEST)_before.log; echo "tile lock test before the lock: FAIL as it must"; \
+	else \
+		cat $(LOCK_TEST)_before.log; echo "tile lock test before the lock: did not fail on two makes of a start tile"; exit 1; \
+	fi
+
 # Unit benches in the four-state simulator
 UNIT = build/unit
 FP32_FILES = tests/fp32/fp32_tb.v rtl/fp32_add.v rtl/fp32_mul.v
@@ -247,3 +303,5 @@ mutant-proofs:
 	$(call run_sim,tests/refill/refill_request_tb.v rtl/refill_port.v,refill_request_tb,,$(MUTANT_DIR)/refill_original.log)
 	$(call run_failing_sim,tests/refill/refill_request_tb.v $(MUTANT_DIR)/refill_port.v,refill_request_tb,,$(MUTANT_DIR)/refill_mutant.log)
 	grep -q 'no refill request within' $(MUTANT_DIR)/refill_mutant.log
+
+endif

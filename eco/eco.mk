@@ -5,30 +5,31 @@ ECO_PATCH = eco/vertex_count.patch
 ECO_SRC = build/eco/src
 RELEASE_RTL := $(RTL)
 RTL = $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
-START_DIR = $(call TILE_QUERY,set start_dir)
+START_DIR := $(call TILE_QUERY,set start_dir)
 DELTA_DIR = $(BUILD)/delta
 DELTA = $(DELTA_DIR)/vertex_count_delta.v
 
 .PHONY: eco-source eco-start eco-insert
 
-# The copy is made again whenever the patch or a release file that it starts from changes
+# The copy is made again whenever the patch or a release file that it starts from changes. Both ECO
+# tiles read it, so it is made under a lock of its own, once.
 ECO_SOURCE_HASH := $(shell cat $(RELEASE_RTL) tb/pinto_gas_tb.sv $(ECO_PATCH) | sha256sum | cut -c1-16)
 $(ECO_SRC)/applied.$(ECO_SOURCE_HASH):
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
+	mkdir -p build/locks
+	flock build/locks/eco-source.lock sh -c 'test -f $@ || { rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) \
+		&& cp -r rtl tb $(ECO_SRC)/ && patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH) && touch $@; }'
 $(RTL) $(ECO_SRC)/tb/pinto_gas_tb.sv: $(ECO_SRC)/applied.$(ECO_SOURCE_HASH) ;
 eco-source: $(RTL)
 
-# The start: the routed layout of the start tile, rebuilt from committed files
+# The start: the routed layout of the start tile, rebuilt from committed files. This target, the
+# synthesis choices below and the start tile's views each start a make of the start tile, which
+# takes the start tile's lock, so that under make -j they run one after another.
 $(START_DIR)/12_final.odb $(START_DIR)/final.def: eco-start ;
 eco-start:
 	$(MAKE) --no-print-directory TILE=$(START_TILE) final
 
 # The changed RTL is synthesized with the operators built as in the start tile's netlist
-START_SYNTH = $(call TILE_QUERY,set start_build)/synth
+START_SYNTH := $(call TILE_QUERY,set start_build)/synth
 SYNTH_INPUTS = $(START_SYNTH)/choices.txt
 SYNTH_ENV = SYNTH_LIKE=$(START_SYNTH)/choices.txt
 $(START_SYNTH)/choices.txt: FORCE

@@ -66,10 +66,10 @@ views: $(HANDOFF)/$(DESIGN).lef $(FLOW)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
 # An ECO tile's views against its start tile's views: the abstract must not change, and
 # each port arc's change is tabled
 ifneq ($(START_TILE),)
-START_HANDOFF = $(call TILE_QUERY,set start_build)/be/handoff
+START_HANDOFF := $(call TILE_QUERY,set start_build)/be/handoff
 views: $(BACKEND)/view_changes_slow.tsv $(BACKEND)/view_changes_fast.tsv
-# The start tile's views are made once, before either corner's table, so that parallel jobs do not
-# make them twice at once
+# The start tile's views are made once, before either corner's table, in a make that holds the start
+# tile's lock
 .PHONY: start-views
 start-views:
 	$(MAKE) --no-print-directory TILE=$(START_TILE) views

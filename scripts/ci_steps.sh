@@ -212,6 +212,10 @@ layout_checks() {
     wait
 ) &
 
+# The tile lock under make -j, and the same test on the make rules without it, beside the rest
+run_step tile_lock make tile-lock-test &
+run_step tile_lock_before make tile-lock-test-before &
+
 step unit make unit
 step refill_tile make -j4 tile-refill-stray
 step release_judge make release-judge-test
@@ -221,6 +225,7 @@ for tile in pinto_gas_16bin pinto_gas pinto_gas_900 pinto_gas_compact; do
     record_later place_$tile check_floorplan_$tile equivalence_$tile early_$tile
 done
 record_later check_floorplan_test_pinto_gas_compact
+record_later tile_lock tile_lock_before
 
 record_later model
 
