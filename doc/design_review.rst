@@ -291,8 +291,8 @@ These cases were found.
      - the frozen check (run eco-vertex-count)
    * - VC-4
      - The ECOs were outside ``make signoff``.
-     - ``make signoff`` builds and signs off the release 1.1 tiles, then the
-       two ECO tiles, one after another, and ``TILE`` selects one.
+     - ``make signoff`` builds and signs off every configuration, each ECO
+       tile after its start tile, and ``TILE`` selects one.
      - run release-1.2
    * - VC-5
      - The resynthesized netlist may build ``u_apply.multiplier`` otherwise

@@ -203,3 +203,6 @@ Seen on the way
   'build/pinto_gas_16bin/stamps/synth.sha.new'"). Plain ``make``, which
   ``make signoff`` uses, runs them in turn. The two view-change tables now
   make the start tile's views once; the other sub-makes are as before.
+  (The sentence on plain ``make`` was wrong: ``make signoff`` runs its
+  read-back step with ``-j4``, where the same race can fail it; run
+  make-lock.)

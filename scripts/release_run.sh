@@ -56,8 +56,9 @@ stream() {
     done
 }
 
-# The 12-bin tile's final layout and the 12-bin views feed the ECO tile, the grade and the compact
-# tile, so they are built once before the streams, which would otherwise build them side by side
+# The 12-bin tile's final layout and the 12-bin ECO's views feed the ECO tile, the grade and the
+# compact tile, so they are built once before the streams, which would otherwise wait for each
+# other's lock of those tiles
 step pinto_gas final
 step pinto_gas_eco views
 
