@@ -1885,7 +1885,7 @@ CI runs, for both tiles, the bench on the RTL (with mutants, and coverage
 from RTL freeze at commit 921cd08), the flow through placement, the
 equivalence of that netlist with the RTL, the early sign-off on the placed
 design and the floorplan check. ``make signoff`` runs the whole sign-off and
-the scripts above for both tiles from a clean checkout.
+the scripts above for every configuration from a clean checkout.
 
 Known gaps
 ~~~~~~~~~~

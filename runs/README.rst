@@ -599,3 +599,13 @@ run that decided something stands beside this table.
      - 0
      - 10,847, 12,469, 10,883, 12,506, 11,104 and 10,870
      - Release 1.6
+   * - make-lock (make-lock)
+     - 4067ab4, clean clone
+     - ``make -j2 signoff`` with ``--release`` over all six configurations as one command, exit 0 (11,791 s): SIGNOFF PASS on all six, every own check and read-back passing, final DEFs as in release-1.6; the tile lock and its test
+     - +50.9, +36.4, +46.6, +35.0, +65.8, +45.6, sign-off, extracted
+     - 0
+     - +8.4, +9.3, +8.4, +3.5, +7.0, +9.3, sign-off, FF
+     -
+     - 0
+     - 10,847, 12,469, 10,883, 12,506, 11,104 and 10,870
+     - Tile lock (make-lock)

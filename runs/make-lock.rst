@@ -83,3 +83,72 @@ given ``TILE_LOCKS`` on its own command line then kept that value in every
 make below it, and a start tile's make waited for its own lock (seen on a
 hand-run ``make -q`` in the working build, stopped). The lock now passes it on
 the command line, which a make below overrides.
+
+make signoff from a clean checkout
+----------------------------------
+
+A clone of commit 4067ab4, outside the project's folder and with no build/,
+ran one command::
+
+   make -j2 signoff SIGNOFF_FLAGS="--release -j 6"
+
+from 02:01:06 to 05:17:37 UTC: **exit status 0**, 11,791 s. Two tiles ran at
+a time, each ECO tile after its start tile and the grade and the compact tile
+after the 12-bin ECO. The machine has 15 cores and 47 GB; two sign-off runs
+held 11 to 14 GB each, and at the readings taken during the run (not a
+continuous watch) 8 GB or more stayed available. The kernel ended no process. ``make check`` was not run in this session; the two new steps were run
+alone (above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Tile make ended
+     - Exit
+     - Verdict of the sign-off command
+     - Own checks, read-back, abstract check
+     - Final DEF
+   * - ``pinto_gas``
+     - 02:57:54
+     - 0
+     - SIGNOFF PASS, 28 passed
+     - all PASS; read-back 112 figures
+     - 4e045503, as release 1.6
+   * - ``pinto_gas_16bin``
+     - 03:07:59
+     - 0
+     - SIGNOFF PASS, 28 passed
+     - all PASS; read-back 112 figures
+     - 6985a974, as release 1.6
+   * - ``pinto_gas_eco``
+     - 03:58:00
+     - 0
+     - SIGNOFF PASS, 29 passed
+     - all PASS; read-back 112 figures
+     - 50c7165f, as release 1.6
+   * - ``pinto_gas_16bin_eco``
+     - 04:21:30
+     - 0
+     - SIGNOFF PASS, 29 passed
+     - all PASS; read-back 112 figures
+     - af785c67, as release 1.6
+   * - ``pinto_gas_900``
+     - 05:01:40
+     - 0
+     - SIGNOFF PASS, 29 passed
+     - all PASS; read-back 112 figures
+     - 49a1c3ac, as release 1.6
+   * - ``pinto_gas_compact``
+     - 05:17:37
+     - 0
+     - SIGNOFF PASS, 29 passed
+     - all PASS; read-back 112 figures
+     - 8bc15969, as release 1.6
+
+In the clone the sign-off command finds the lock check not applicable, so each
+configuration passes one check fewer than in the working build's runs of run
+port-wire (28 against 29, 29 against 30), as in the clean-clone run of
+release 1.4; the lock check passed in those working-build runs. No own check
+printed FAIL in the run's log. ``make results-table`` in the clone writes the
+README's results table byte for byte as it stands (figures of run
+port-wire): the layouts and the sign-off figures are the same.
