@@ -96,8 +96,10 @@ from 02:01:06 to 05:17:37 UTC: **exit status 0**, 11,791 s. Two tiles ran at
 a time, each ECO tile after its start tile and the grade and the compact tile
 after the 12-bin ECO. The machine has 15 cores and 47 GB; two sign-off runs
 held 11 to 14 GB each, and at the readings taken during the run (not a
-continuous watch) 8 GB or more stayed available. The kernel ended no process. ``make check`` was not run in this session; the two new steps were run
-alone (above).
+continuous watch) 8 GB or more stayed available. The kernel ended no process. CI (``.ci/run`` with no ``HOME``, which runs ``make check``) then ran on a
+second clean clone, of commit 8495250, alone on the machine: 33 passed, 0
+failed, in 13 min 55 s; ``tile_lock`` passed in 128 s and
+``tile_lock_before`` in 830 s, its log showing the old rules' failures.
 
 .. list-table::
    :header-rows: 1
